@@ -202,11 +202,29 @@ assign m_axi_wstrb = {{16{w_entry[515]}}, {16{w_entry[514]}}, {16{w_entry[513]}}
 assign m_axi_bready = bready_q & output_enable;
 
 // OUTSTANDING WRITES
+// The count follows the handshakes one cycle late. awready and bvalid arrive with
+// half the cycle taken outside, and the 12-bit count behind them missed setup by
+// 88 ps at the top's clock-tree stage, so each handshake is registered first. An
+// AW handshake still in its register keeps writes_done low, and a response can
+// come no earlier than the cycle after its AW handshake, so the count never wraps.
+reg aw_fire_q;
+reg b_fire_q;
+
+always @(posedge clk) begin
+    if (reset) begin
+        aw_fire_q <= 1'b0;
+        b_fire_q <= 1'b0;
+    end else begin
+        aw_fire_q <= aw_fire;
+        b_fire_q <= b_fire;
+    end
+end
+
 wire count_clk;
 
 hpe_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      ((aw_fire ^ b_fire) | reset),
+    .enable      ((aw_fire_q ^ b_fire_q) | reset),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
 );
@@ -214,7 +232,7 @@ hpe_clock_gate u_count_gate (
 always @(posedge count_clk) begin
     if (reset)
         outstanding_q <= 12'd0;
-    else if (aw_fire)
+    else if (aw_fire_q)
         outstanding_q <= outstanding_q + 12'd1;
     else
         outstanding_q <= outstanding_q - 12'd1;
@@ -222,7 +240,7 @@ end
 
 // STATUS
 assign stage_empty = ~|full_q;
-assign writes_done = ~|outstanding_q;
+assign writes_done = ~|outstanding_q & ~aw_fire_q;
 assign line_written = w_fire;
 assign bresp_error = b_fire & |m_axi_bresp;
 
