@@ -34,11 +34,31 @@ proc net_pins {} {
     return $pins
 }
 
-# A routed block that already meets both checks is saved as it is, since every round
-# costs a detailed route.
+# NETS AT ROUTER MARKERS
+set marker_nets {}
+set marker_text ""
+if {[file exists [report_file route_drc.rpt]]} {
+    set channel [open [report_file route_drc.rpt]]
+    set marker_text [read $channel]
+    close $channel
+}
+foreach line [split $marker_text "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name] && [$block findNet $name] ne "NULL"} {
+                dict set marker_nets $name 1
+            }
+        }
+    }
+}
+puts "eco: [dict size $marker_nets] nets at router markers"
+
+# A routed block that already meets both checks and has no markers is saved as it is,
+# since every round costs a detailed route.
 set changed 0
 set rerouted 0
-if {[lindex $before 0] < 0 || [lindex $before 2] < 0} {
+set timing_repair [expr {[lindex $before 0] < 0 || [lindex $before 2] < 0}]
+if {$timing_repair || [dict size $marker_nets] > 0} {
     # REPAIR
     # The margins cover the gap between this extraction and sign-off's. Unchanged cells are
     # locked while the new ones are legalised, so that only repaired nets need new wires.
@@ -51,10 +71,12 @@ if {[lindex $before 0] < 0 || [lindex $before 2] < 0} {
     set_routing_layers -signal M2-M6 -clock M4-M6
     set_global_routing_layer_adjustment M2-M6 0.25
     global_route -start_incremental
-    repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal
-    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
-    repair_timing -hold -hold_margin 4 -max_buffer_percent 5
-    set_cell_rules
+    if {$timing_repair} {
+        repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal
+        unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
+        repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+        set_cell_rules
+    }
 
     set locked {}
     set changed 0
@@ -85,7 +107,8 @@ if {[lindex $before 0] < 0 || [lindex $before 2] < 0} {
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
-        set dirty [expr {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [dict get $new_pins $name]}]
+        set dirty [expr {[dict exists $marker_nets $name] || ![dict exists $old_pins $name]
+            || [dict get $old_pins $name] ne [dict get $new_pins $name]}]
         if {!$dirty} {
             foreach term [$net getITerms] {
                 set inst [$term getInst]
@@ -129,7 +152,7 @@ if {[lindex $before 0] < 0 || [lindex $before 2] < 0} {
 # REPORT
 save_stage eco
 set markers 0
-set drc_file [expr {$changed > 0 ? [report_file eco_drc.rpt] : [report_file route_drc.rpt]}]
+set drc_file [expr {$rerouted > 0 ? [report_file eco_drc.rpt] : [report_file route_drc.rpt]}]
 if {[file exists $drc_file]} {
     set channel [open $drc_file]
     set markers [regexp -all -line {^violation type} [read $channel]]
@@ -141,6 +164,7 @@ puts $report "setup_tns_routed_ps [format %.1f [lindex $before 1]]"
 puts $report "hold_wns_routed_ps [format %.1f [lindex $before 2]]"
 puts $report "hold_tns_routed_ps [format %.1f [lindex $before 3]]"
 puts $report "cells_changed $changed"
+puts $report "marker_nets [dict size $marker_nets]"
 puts $report "nets_rerouted $rerouted"
 puts $report "router_violations $markers"
 close $report

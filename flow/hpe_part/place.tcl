@@ -19,13 +19,18 @@ repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 global_placement -density 0.60 -timing_driven -routability_driven
 
 # SCAN CHAINS
-# Flops are split by x into stripes of equal count, one for each chain. Each chain runs down the west
-# half of its stripe and back up the east half in bands of 5 um, so that both ends lie
-# next to the north edge with scan_in and scan_out. SDFH has only QN, so every chain
-# inverts between neighbours. There is one chain for each scan_in port.
+# A hop from a register to its neighbour in the chain has no logic, so it holds only
+# if the two clocks arrive within about the clock-to-output time. Registers behind one
+# clock gate share a branch of the tree, and those behind different gates need not:
+# stitched by location alone, 3,690 of 5,676 hold buffers of part-cts-3 sat on hops
+# between gated groups. So the chains run group by group. The groups are taken in
+# bands of 20 um of their centre, west to east and back, and each group's registers
+# in bands of 5 um. The order is then cut into one chain for each scan_in port. SDFH
+# has only QN, so every chain inverts between neighbours.
 set chain_count [llength [get_ports scan_in*]]
 set longest_chain 1300
 set band 5.0
+set group_band 20.0
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -33,24 +38,18 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Order flops in bands of the given height, west to east and back, going south or north.
-proc serpentine {flops band direction} {
+# Order items {x y payload} in bands of the given height, west to east and back.
+proc serpentine_points {points band} {
     set keyed {}
-    foreach inst $flops {
-        lassign [centre $inst] x y
-        set row [expr {int(floor($y / $band))}]
-        if {$direction eq "south"} {
-            set row [expr {-$row}]
-        }
-        lappend keyed [list $row $x $inst]
+    foreach point $points {
+        lassign $point x y payload
+        lappend keyed [list [expr {int(floor($y / $band))}] $x $payload]
     }
     set ordered {}
-    set rows [lsort -integer -unique [lmap item $keyed {lindex $item 0}]]
     set turn 0
-    foreach row $rows {
+    foreach row [lsort -integer -unique [lmap item $keyed {lindex $item 0}]] {
         set members [lsearch -all -inline -index 0 -integer $keyed $row]
-        set members [lsort -real -index 1 [expr {$turn ? "-decreasing" : "-increasing"}] $members]
-        foreach item $members {
+        foreach item [lsort -real -index 1 [expr {$turn ? "-decreasing" : "-increasing"}] $members] {
             lappend ordered [lindex $item 2]
         }
         set turn [expr {!$turn}]
@@ -58,23 +57,44 @@ proc serpentine {flops band direction} {
     return $ordered
 }
 
-set flops {}
+# The clock group of a register is the cell that drives its clock pin: a clock gate,
+# or nothing for the free clock.
+set groups [dict create]
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lassign [centre $inst] x y
-        lappend flops [list $x $inst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set group free
+    foreach term [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            set group [[$term getInst] getName]
+        }
     }
+    dict lappend groups $group $inst
 }
-set flops [lmap item [lsort -real -index 0 $flops] {lindex $item 1}]
+set group_points {}
+dict for {group members} $groups {
+    set xs {}
+    set ys {}
+    foreach inst $members {
+        lassign [centre $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    lappend group_points [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $group]
+}
+set flops {}
+foreach group [serpentine_points $group_points $group_band] {
+    set points [lmap inst [dict get $groups $group] {concat [centre $inst] [list $inst]}]
+    lappend flops {*}[serpentine_points $points $band]
+}
 set flop_count [llength $flops]
+puts "place: [dict size $groups] clock groups, [llength [dict get $groups free]] registers on the free clock"
+
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $flop_count / $chain_count}]
     set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-    set stripe [lrange $flops $first $last]
-    set half [expr {[llength $stripe] / 2}]
-    set order [concat [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band south] \
-        [serpentine [lrange $stripe $half end] $band north]]
+    set order [lrange $flops $first $last]
 
     # Synchronisers live in the top, but a chain must still never end on one.
     while {[string match -nocase *sync* [[lindex $order end] getName]]} {
@@ -149,8 +169,14 @@ connect_supplies
 check_constraints
 
 # REPAIR
+# scan_en is held at 0 by case analysis in the func constraints, and repair_design
+# leaves a constant net alone: part-cts-3 routed it unbuffered to 7,743 pins, which
+# breaks the slew limit in shift and slowed the router. Its case is lifted for the
+# design repair, so it gets a buffer tree like any other net.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 connect_supplies
 

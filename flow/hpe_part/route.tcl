@@ -8,8 +8,13 @@ set block [ord::get_db_block]
 # DETAILED ROUTE
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_thread_count $::env(NUM_CORES)
+
+# In part-route-1 the markers fell to 14 by iteration 8 and stayed there until the
+# run was stopped at iteration 19, each round taking one to four minutes. The router
+# stops after 20 rounds. The nets at the markers that are left lose their wires in
+# the ECO stage and are routed again there.
 detailed_route \
-    -output_drc [report_file route_drc.rpt] -droute_end_iter 64 -verbose 1
+    -output_drc [report_file route_drc.rpt] -droute_end_iter 20 -verbose 1
 
 # ANTENNAS
 # The technology LEF has no antenna rules, so the check is expected to come back empty.
