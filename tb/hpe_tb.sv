@@ -1586,6 +1586,47 @@ module hpe_tb;
       end
     endtask
 
+    // Nine radix partitions of each pool are brought to one bank and the other three to another.
+    // Each round then gives all twelve one row, two rows per partition and beat, so most rows of a
+    // round meet in one bank and the deferral buffer fills and empties in a new order every time.
+    // Needs plan_n valid for both pools.
+    static task automatic same_bank_rounds(int first, int second, int rounds);
+      int part [2];
+      int order [2][$];
+      int rows [$];
+      int bank;
+      int r;
+      part = '{first, second};
+      for (int p = 0; p < 2; p++) begin
+        bank = pick(4);
+        order[p] = pool[part[p]];
+        order[p].shuffle();
+        foreach (order[p][i]) begin
+          r = order[p][i];
+          if (i == 9)
+            bank = (bank + 1 + pick(3)) % 4;
+          repeat ((bank + 8 - (plan_n[r] + r) % 4) % 4)
+            rows.push_back(r);
+        end
+      end
+      queue_rows(rows, 1'b0);
+
+      for (int k = 0; k < rounds; k++) begin
+        rows.delete();
+        for (int p = 0; p < 2; p++) begin
+          order[p] = pool[part[p]];
+          order[p].shuffle();
+        end
+        for (int i = 0; i + 1 < order[0].size(); i += 2) begin
+          rows.push_back(order[0][i]);
+          rows.push_back(order[0][i + 1]);
+          rows.push_back(order[1][i]);
+          rows.push_back(order[1][i + 1]);
+        end
+        queue_rows(rows, 1'b0);
+      end
+    endtask
+
     static task automatic run_hazards();
       start_up();
       program_bases(1'b0);
@@ -1622,6 +1663,16 @@ module hpe_tb;
       gap_pct   = 0;
       check_counters("skewed keys");
       check_entry(hot_radix);
+      clear_flush_done(1'b1);
+
+      // rows crowding one bank, two partitions at a time
+      for (int r = 0; r < 1024; r++)
+        plan_n[r] = 0;
+      slave_ready(100, 100, 100, 3);
+      for (int h = 0; h < 4; h++)
+        same_bank_rounds(h, h + 4, 64);
+      end_relation(20000);
+      check_counters("same-bank rounds");
       clear_flush_done(1'b1);
     endtask
 
@@ -2032,6 +2083,29 @@ module hpe_tb;
       check_counters("shift 22");
       check_entry(subset[7 * 8 + 7]);
       clear_flush_done(1'b1);
+
+      // CTRL.FLUSH written right after the last beat waits for FLUSH_DONE to be cleared, then
+      // flushes an empty relation that writes nothing and leaves every tail count at 0
+      rows.delete();
+      foreach (subset[i])
+        repeat (1 + pick(3))
+          rows.push_back(subset[i]);
+      queue_rows(rows, 1'b1);
+      wait_stream_empty(2000);
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_FLUSH);
+      wait_flush_done(10000);
+      reg_expect(REG_CTRL, CTRL_ENABLE | CTRL_FLUSH, 32'h3, "CTRL.FLUSH written during a flush");
+      x = subset[pick(subset.size())];
+      check_entry(x);
+      check_entry(subset[0]);
+      clear_flush_done(1'b0);
+      model_flush();
+      wait_flush_done(10000);
+      reg_expect(REG_CTRL, CTRL_ENABLE, 32'h3, "CTRL after the empty relation was flushed");
+      check_entry(x);
+      check_entry(subset[0]);
+      check_counters("flush requested during a flush");
+      clear_flush_done(1'b1);
     endtask
 
     // RESETS
@@ -2110,6 +2184,8 @@ module hpe_tb;
       logic [31:0] limit;
       logic [31:0] tail;
       int          untouched;
+      int          fresh [$];
+      int          rows [$];
       start_up();
       program_bases(1'b0);
       make_subset(2);
@@ -2144,6 +2220,41 @@ module hpe_tb;
         recover_core(k);
         traffic_relation((k == n) ? 200 : 0);
       end
+
+      // rst_n during a flush held up by awready, then a relation whose flush must wait for its lines
+      gen_mode = GEN_SUBSET;
+      slave_ready(100, 100, 100, 3);
+      aw_hold_at_last = 1'b1;
+      gen_last = 1'b1;
+      gen_left = 60;
+      wait_stream_empty(5000);
+      gen_last = 1'b0;
+      aw_hold_at_last = 1'b0;
+      wait_clocks(pick(200));
+      off_edge();
+      reset_fall = $realtime;
+      rst_n = 1'b0;
+      bench_core_reset();
+      aw_hold = 1'b0;
+      wait_reset_end(50.0);
+      wait_clocks(5);
+      fresh.delete();
+      for (int i = 0; i < 4; i++)
+        fresh.push_back(subset[i]);
+      program_list(fresh, 100);
+      enable_stream();
+      rows.delete();
+      for (int i = 0; i < 18; i++)
+        rows.push_back(fresh[i % 4]);
+      aw_hold_at_last = 1'b1;
+      queue_rows(rows, 1'b1);
+      wait_stream_empty(2000);
+      aw_hold_at_last = 1'b0;
+      poll_not_done(300, "after rst_n during a flush, while awready is held low");
+      aw_hold = 1'b0;
+      wait_flush_done(20000);
+      check_counters("relation after rst_n during a flush");
+      clear_flush_done(1'b1);
     endtask
 
     static task automatic core_reset_mid_traffic(int kind);
