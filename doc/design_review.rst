@@ -50,7 +50,9 @@ Findings of the plan review
      - high
      - A line drains only when no deferral entry and no unwritten R5 lane
        belongs to it.
-     - hazards (160 such sequences, most on one bank)
+     - hazards (160 such sequences, most on one bank, and 64 rounds of two
+       rows per partition and beat aimed at one bank, which also exercise the
+       age order of the deferral entries)
    * - DR-3
      - Drains of different radix partitions in consecutive cycles collide on the
        single-port table. An offset is not advanced and two lines land at one
@@ -163,8 +165,10 @@ Cases found by reading the plan
      - medium
      - Tail count per radix partition, read as ``TBL_TAIL``. ``tready`` stays
        low until software clears ``STATUS.FLUSH_DONE``.
-     - flush (partial lines of every length, tail counts read back), axi
-       (``tready`` held low until ``FLUSH_DONE`` is cleared)
+     - flush (partial lines of every length, tail counts read back, and a
+       ``CTRL.FLUSH`` written during a flush, which waits for ``FLUSH_DONE``
+       to be cleared), axi (``tready`` held low until ``FLUSH_DONE`` is
+       cleared)
    * - C-3
      - The flush reports completion while lines are still inside the engine.
      - high
@@ -172,7 +176,9 @@ Cases found by reading the plan
        pipeline and line FIFO empty. The top also needs the chain nodes and the
        AXI stage empty and no write outstanding, and ignores ``flush_done`` for
        two edges after it broadcasts ``bc_last``.
-     - axi (flush with ``awready`` held low and with a response held)
+     - axi (flush with ``awready`` held low and with a response held),
+       reset_core (a core reset during a flush, then a flush that must wait
+       for its lines)
    * - C-4
      - Three line FIFO entries per partition cannot hold 4.0 rows per cycle on
        a fully loaded AXI port, because completions vary and the intake stops
