@@ -94,8 +94,10 @@ $(PART)/place.odb: $(PART)/place.stamp
 $(PART)/place.png: $(PART)/place.odb
 	klayout -zz -r scripts/layout_picture.py -rd design=$(PART)/place.def -rd lefs="$(PART_LEFS)" -rd image=$@
 
-check-floorplan-part: $(PART)/place.odb
-	$(PART_ENV) CHECK_DESIGN=$(PART)/place.odb $(OPENROAD) -log $(PART)/check_floorplan.log scripts/check_floorplan.tcl
+FLOORPLAN_PART_DB ?= $(PART)/place.odb
+
+check-floorplan-part: $(FLOORPLAN_PART_DB)
+	$(PART_ENV) CHECK_DESIGN=$(FLOORPLAN_PART_DB) $(OPENROAD) -log $(PART)/check_floorplan.log scripts/check_floorplan.tcl
 
 # HPE_PART CLOCK TREE AND GLOBAL ROUTE
 cts-part: $(PART)/cts.odb
@@ -161,6 +163,7 @@ $(PART)/final.png: $(PART)/final.odb
 
 include flow/hpe_top/top.mk
 include flow/checks.mk
+include flow/flat.mk
 
 # LANDING CHECKS
 # Bench and mutants of the top, the four-state run, the partition through global
@@ -183,13 +186,29 @@ early-top: $(BUILD)/hpe_top/synth.v views-part
 
 # SIGN-OFF
 # Every level from RTL to GDS, the sign-off command on each, then the project's own
-# checks on the final databases. It runs outside CI and takes hours.
+# checks on the final databases. It runs outside CI and takes hours. A failing step
+# does not stop the next, and the target fails at the end unless every step passed.
+SIGNOFF_STEPS = $(BUILD)/signoff/steps.txt
+
+define signoff_step
+	@{ $(2); } && echo "PASS $(1)" >> $(SIGNOFF_STEPS) || echo "FAIL $(1)" >> $(SIGNOFF_STEPS)
+endef
+
 .PHONY: signoff
 signoff: final-part
-	signoff run signoff/hpe_part.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hpe_part
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(SIGNOFF_STEPS)
+	$(call signoff_step,signoff-hpe_part,signoff run signoff/hpe_part.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hpe_part)
 	$(MAKE) --no-print-directory views-part PART_DB=$(PART)/final.odb
 	$(MAKE) --no-print-directory final-top
-	signoff run signoff/hpe_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hpe_top
-	$(MAKE) --no-print-directory check-xprop check-withdrawn
-	$(MAKE) --no-print-directory check-scan-part check-scan-top check-slvt SCAN_PART_DB=$(PART)/final.odb SCAN_TOP_DB=$(BUILD)/hpe_top/final.odb SLVT_PART_DB=$(PART)/final.odb SLVT_TOP_DB=$(BUILD)/hpe_top/final.odb
-	$(MAKE) --no-print-directory check-channels CHANNELS_DB=$(BUILD)/hpe_top/final.odb
+	$(call signoff_step,signoff-hpe_top,signoff run signoff/hpe_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/hpe_top)
+	$(call signoff_step,check-flat,$(MAKE) --no-print-directory check-flat)
+	$(call signoff_step,check-xprop,$(MAKE) --no-print-directory check-xprop)
+	$(call signoff_step,check-withdrawn,$(MAKE) --no-print-directory check-withdrawn)
+	$(call signoff_step,check-floorplan-part,$(MAKE) --no-print-directory check-floorplan-part FLOORPLAN_PART_DB=$(PART)/final.odb)
+	$(call signoff_step,check-scan-part,$(MAKE) --no-print-directory check-scan-part SCAN_PART_DB=$(PART)/final.odb)
+	$(call signoff_step,check-scan-top,$(MAKE) --no-print-directory check-scan-top SCAN_PART_DB=$(PART)/final.odb SCAN_TOP_DB=$(BUILD)/hpe_top/final.odb)
+	$(call signoff_step,check-slvt,$(MAKE) --no-print-directory check-slvt SLVT_PART_DB=$(PART)/final.odb SLVT_TOP_DB=$(BUILD)/hpe_top/final.odb)
+	$(call signoff_step,check-channels,$(MAKE) --no-print-directory check-channels CHANNELS_DB=$(BUILD)/hpe_top/final.odb)
+	@cat $(SIGNOFF_STEPS)
+	@! grep -q "^FAIL" $(SIGNOFF_STEPS)

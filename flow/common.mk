@@ -24,5 +24,7 @@ STDCELL_LEFS = $(foreach vt,$(STDCELL_VTS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)
 stdcell_libs = $(filter-out %FAKE.lib,$(foreach vt,$(STDCELL_VTS),$(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_*.lib*))))
 
 # HPE_PART
-HPE_PART_RTL ?= $(filter-out rtl/fakeram%,$(wildcard rtl/*.v))
+# The partition's own sources, as its design file lists them, so that a change to the
+# top's RTL does not synthesise the partition again.
+HPE_PART_RTL ?= $(shell /usr/bin/python3 -c 'import json; print(" ".join(json.load(open("designs/hpe_part.json"))["files"]))')
 HPE_PART_MEMORIES = fakeram_256x64 fakeram7_128x64

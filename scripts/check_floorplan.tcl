@@ -47,6 +47,7 @@ set used 0.0
 set placed 1
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} continue
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
     if {![$inst isPlaced]} {
         set placed 0
