@@ -58,7 +58,14 @@ puts "eco: [dict size $marker_nets] nets at router markers"
 set changed 0
 set rerouted 0
 set timing_repair [expr {[lindex $before 0] < 0 || [lindex $before 2] < 0}]
-if {$timing_repair || [dict size $marker_nets] > 0} {
+
+# The tree leaves the clock port driving both the root buffer and the builder's delay
+# chain. Timed flat, the wire from the top's last buffer to those two is then not common
+# to both branches, and hold inside the partition read 9 to 12 ps worse than alone.
+# One buffer at the port makes everything after it common.
+set clock_port [$block findBTerm clk]
+set clock_port_loads [llength [[$clock_port getNet] getITerms]]
+if {$timing_repair || [dict size $marker_nets] > 0 || $clock_port_loads > 1} {
     # REPAIR
     # The margins cover the gap between this extraction and sign-off's. Unchanged cells are
     # locked while the new ones are legalised, so that only repaired nets need new wires.
@@ -71,6 +78,16 @@ if {$timing_repair || [dict size $marker_nets] > 0} {
     set_routing_layers -signal M2-M6 -clock M4-M6
     set_global_routing_layer_adjustment M2-M6 0.25
     global_route -start_incremental
+    if {$clock_port_loads > 1} {
+        set dbu [$block getDbUnitsPerMicron]
+        set core [$block getCoreArea]
+        set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+        set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - $dbu) / double($dbu)}]
+        set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - $dbu) / double($dbu)}]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [[$clock_port getNet] getName]] \
+            -buffer_name clk_port_buffer -net_name clk_port -location [list $x $y]
+        puts "eco: clock port buffer for $clock_port_loads loads"
+    }
     if {$timing_repair} {
         repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal
         unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
@@ -163,6 +180,7 @@ puts $report "setup_wns_routed_ps [format %.1f [lindex $before 0]]"
 puts $report "setup_tns_routed_ps [format %.1f [lindex $before 1]]"
 puts $report "hold_wns_routed_ps [format %.1f [lindex $before 2]]"
 puts $report "hold_tns_routed_ps [format %.1f [lindex $before 3]]"
+puts $report "clock_port_loads $clock_port_loads"
 puts $report "cells_changed $changed"
 puts $report "marker_nets [dict size $marker_nets]"
 puts $report "nets_rerouted $rerouted"
