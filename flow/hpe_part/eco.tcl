@@ -42,6 +42,8 @@ if {[file exists [report_file route_drc.rpt]]} {
     set marker_text [read $channel]
     close $channel
 }
+set sources {}
+set supply_vias {}
 foreach line [split $marker_text "\n"] {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
         foreach source $sources {
@@ -49,9 +51,36 @@ foreach line [split $marker_text "\n"] {
                 dict set marker_nets $name 1
             }
         }
+    } elseif {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+        # SUPPLY VIAS AT PINS
+        # Pins on the north edge fall on the x of some M5 straps, whose via stack down to
+        # the top row's rail leaves no room for the pin's M3 wire (all ten spacing markers
+        # of part-route-2). The rail is fed by every other strap, so the stacks that a
+        # marker touches (vias and their pads) are taken out and the signal is routed again.
+        set dbu [$block getDbUnitsPerMicron]
+        set grow 0.05
+        foreach source $sources {
+            if {![regexp {^net:(VDD|VSS)$} $source -> supply]} continue
+            foreach swire [[$block findNet $supply] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box getDX] > $dbu || [$box getDY] > $dbu} continue
+                    if {[$box xMax] < ($x0 - $grow) * $dbu || [$box xMin] > ($x1 + $grow) * $dbu} continue
+                    if {[$box yMax] < ($y0 - $grow) * $dbu || [$box yMin] > ($y1 + $grow) * $dbu} continue
+                    dict set supply_vias $box 1
+                }
+            }
+        }
+        set sources {}
     }
 }
-puts "eco: [dict size $marker_nets] nets at router markers"
+foreach box [dict keys $supply_vias] {
+    odb::dbSBox_destroy $box
+}
+if {[dict size $supply_vias] > 0} {
+    check_power_grid -net VDD
+    check_power_grid -net VSS
+}
+puts "eco: [dict size $marker_nets] nets at router markers, [dict size $supply_vias] supply via shapes taken out"
 
 # A routed block that already meets both checks and has no markers is saved as it is,
 # since every round costs a detailed route.
@@ -161,7 +190,7 @@ if {$timing_repair || [dict size $marker_nets] > 0 || $clock_port_loads > 1} {
     check_antennas -report_file [report_file eco_antenna.rpt]
 
     # FILL
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     connect_supplies
     check_placement -verbose
 }
@@ -183,6 +212,7 @@ puts $report "hold_tns_routed_ps [format %.1f [lindex $before 3]]"
 puts $report "clock_port_loads $clock_port_loads"
 puts $report "cells_changed $changed"
 puts $report "marker_nets [dict size $marker_nets]"
+puts $report "supply_vias_removed [dict size $supply_vias]"
 puts $report "nets_rerouted $rerouted"
 puts $report "router_violations $markers"
 close $report

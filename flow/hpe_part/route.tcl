@@ -16,13 +16,17 @@ set_thread_count $::env(NUM_CORES)
 detailed_route \
     -output_drc [report_file route_drc.rpt] -droute_end_iter 20 -verbose 1
 
+# The routed database is kept before fill. In part-route-2 the fill stopped on the
+# SLVT implant (DPL-0050) after two hours of routing, and nothing was saved.
+save_stage route_unfilled
+
 # ANTENNAS
 # The technology LEF has no antenna rules, so the check is expected to come back empty.
 check_antennas -report_file [report_file route_antenna.rpt]
 
 # FILL
 # Plain fillers only: decap after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 connect_supplies
 check_placement -verbose
 
