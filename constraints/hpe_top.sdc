@@ -24,6 +24,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" m_axi_*]
 
+# The partition views carry no slew limit on their pins, so the kit's own
+# limit is set on the whole design. Without it the broadcast nets reached the
+# partitions unbuffered, with a slew of 2.5 ns at global route.
+set_max_transition 320 [current_design]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

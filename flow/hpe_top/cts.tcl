@@ -24,10 +24,12 @@ foreach inst [$block getInsts] {
 set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
 
 # CLOCK TREE
-# LVT buffers only, like the flops.
+# LVT buffers only, like the flops. The tree gets no non-default rule,
+# because the global router could not fit the double-spaced clock nets into
+# the spine and dropped the rule net by net without converging.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # PARTITION BRANCH
 # A root buffer in the middle of the spine feeds one buffer between each pair
@@ -83,10 +85,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-proc register_arrivals {} {
+proc register_arrivals {corner} {
   set arrivals {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] [expr {[dict get $corners slow] * 1e12}]
+    dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] [expr {[dict get $corners $corner] * 1e12}]
   }
   return $arrivals
 }
@@ -138,7 +140,7 @@ proc clock_ancestors {iterm} {
   return $found
 }
 
-set arrivals [register_arrivals]
+set arrivals [register_arrivals slow]
 set target [mean [dict values $arrivals]]
 set balance_step 28.0
 set pads {}
@@ -194,22 +196,138 @@ foreach move $moves {
 }
 detailed_placement
 estimate_parasitics -placement
-set times [dict values [register_arrivals]]
+set times [dict values [register_arrivals slow]]
 puts "cts: gated groups to [format %.1f $target] ps, $gate_buffers buffers, [llength $moves] gates moved up, registers [format %.1f [tcl::mathfunc::min {*}$times]] to [format %.1f [tcl::mathfunc::max {*}$times]] ps"
 
-# BALANCE
-# A partition's own tree is seen here only through the insertion delay of
-# its view (clock tree path), so its clk pin must lead the mean register
-# arrival by that much. Delay buffers go in front of whichever side is early,
-# measured at the slow corner. A buffer with its wire after legalisation
-# adds about 28 ps, and each round takes the step from the round before.
+# PORT REGISTERS
+# Port budgets count from the mean register arrival, and sign-off holds every
+# register on a port path to within 50 ps of that mean at each corner. The
+# group balance leaves single flops outside it (the awready capture flop was
+# 97 ps early), so each port register that is more than 20 ps off at either
+# corner gets delay buffers in front of its clock pin if early, or is moved
+# up its chain of clock buffers if late. A buffer's delay at the fast corner
+# is taken to scale like the mean arrival.
+proc port_registers {} {
+  set inputs [get_ports -filter "direction == input" {s_axis_* m_axi_* scan_in*}]
+  set outputs [get_ports -filter "direction == output" {s_axis_* m_axi_* scan_out*}]
+  set names {}
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    if {[$end is_check]} {
+      lappend names [[sta::sta_to_db_inst [[$end pin] instance]] getName]
+    }
+  }
 
-set stream [open $views/hpe_part_slow.lib]
-set text [read $stream]
-close $stream
-regexp {pin\("clk"\).*?min_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([\d.]+)"\).*?max_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} \
-  $text -> early_insertion late_insertion
-set insertion [expr {($early_insertion + $late_insertion) / 2}]
+  # A path's pins run from its end back to the clock source, so the launching
+  # register is the first clock pin met.
+  foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 64 -unique_paths_to_endpoint] {
+    foreach pin [[$end path] pins] {
+      if {[string match */CLK [get_full_name $pin]]} {
+        lappend names [[sta::sta_to_db_inst [$pin instance]] getName]
+        break
+      }
+    }
+  }
+
+  # Searches from or to a set of pins leave the arrivals filtered, and clock
+  # arrivals read afterwards came back empty. An open search restores them.
+  find_timing_paths -path_delay max -group_path_count 1
+  return [lsort -unique $names]
+}
+
+proc pin_latencies {name} {
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  set found {}
+  dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex rise] clk] {
+    dict set found $corner [expr {$time * 1e12}]
+  }
+  return $found
+}
+
+set window 20.0
+set port_names [port_registers]
+set slow_arrivals [register_arrivals slow]
+set fast_arrivals [register_arrivals fast]
+set slow_mean [mean [dict values $slow_arrivals]]
+set fast_mean [mean [dict values $fast_arrivals]]
+set slow_step $balance_step
+set fast_step [expr {$balance_step * $fast_mean / $slow_mean}]
+set port_pads {}
+set port_moves {}
+set checked 0
+foreach name $port_names {
+  if {![dict exists $slow_arrivals $name]} continue
+  incr checked
+  set slow_offset [expr {[dict get $slow_arrivals $name] - $slow_mean}]
+  set fast_offset [expr {[dict get $fast_arrivals $name] - $fast_mean}]
+  if {max(abs($slow_offset), abs($fast_offset)) <= $window} continue
+  if {$slow_offset < 0} {
+    set best 0
+    set best_error [expr {max(abs($slow_offset), abs($fast_offset))}]
+    for {set stages 1} {$stages <= 8} {incr stages} {
+      set error [expr {max(abs($slow_offset + $stages * $slow_step), abs($fast_offset + $stages * $fast_step))}]
+      if {$error < $best_error} {
+        set best $stages
+        set best_error $error
+      }
+    }
+    if {$best > 0} {
+      lappend port_pads [list $name $best]
+    }
+  } else {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set wanted [expr {[dict get [pin_latencies $name/CLK] slow] - $slow_offset}]
+    set best ""
+    set best_error $slow_offset
+    foreach ancestor [clock_ancestors $clock_pin] {
+      lassign $ancestor net latency
+      if {abs($latency - $wanted) < $best_error} {
+        set best $net
+        set best_error [expr {abs($latency - $wanted)}]
+      }
+    }
+    if {$best ne ""} {
+      lappend port_moves [list $name $best]
+    }
+  }
+}
+
+set port_buffers 0
+foreach pad $port_pads {
+  lassign $pad name stages
+  set clock_pin [get_pins $name/CLK]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $clock_pin] \
+      -load_pins $clock_pin -buffer_name clkport_${port_buffers}_buf -net_name clkport_${port_buffers}
+    incr port_buffers
+  }
+}
+foreach move $port_moves {
+  lassign $move name net
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $net
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $checked port registers, [llength $port_pads] padded with $port_buffers buffers, [llength $port_moves] moved up"
+
+# PARTITION BALANCE
+# A partition's own tree is seen here only through the insertion delay of its
+# view (clock tree path), so its clk pin must lead the mean register arrival
+# by that much. The two trees scale differently between corners, so that a
+# branch balanced at the slow corner left the partitions 71 ps late at the
+# fast one. Delay buffers therefore go in front of whichever side brings the
+# worse of the two corners closest to zero. Each round measures what a buffer
+# added in the round before.
+proc view_insertion {corner} {
+  set stream [open $::views/hpe_part_$corner.lib]
+  set text [read $stream]
+  close $stream
+  regexp {pin\("clk"\).*?min_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([\d.]+)"\).*?max_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} \
+    $text -> early late
+  return [expr {($early + $late) / 2}]
+}
 
 proc partition_arrival {partitions corner} {
   set total 0.0
@@ -220,21 +338,42 @@ proc partition_arrival {partitions corner} {
   return [expr {$total / [llength $partitions] * 1e12}]
 }
 
+# The mean is read first, because its search brings the arrivals up to date.
+proc partition_lag {partitions corner insertion} {
+  set mean [mean_clock_arrival clk $corner]
+  return [expr {[partition_arrival $partitions $corner] + $insertion - $mean}]
+}
+
+set slow_insertion [view_insertion slow]
+set fast_insertion [view_insertion fast]
 set delay_buffers 0
-set buffer_delay 28.0
-set last_offset ""
+set slow_delay 28.0
+set fast_delay [expr {$slow_delay * $fast_mean / $slow_mean}]
+set stages 0
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
-  set offset [expr {[mean_clock_arrival clk slow] - [partition_arrival $partitions slow] - $insertion}]
-  if {$last_offset ne "" && $stages > 0 && abs($last_offset - $offset) > $stages} {
-    set buffer_delay [expr {abs($last_offset - $offset) / $stages}]
+  set slow_lag [partition_lag $partitions slow $slow_insertion]
+  set fast_lag [partition_lag $partitions fast $fast_insertion]
+  if {$stages != 0} {
+    set slow_delay [expr {abs($slow_lag - $last_slow_lag) / abs($stages)}]
+    set fast_delay [expr {abs($fast_lag - $last_fast_lag) / abs($stages)}]
   }
-  set last_offset $offset
-  set stages [expr {int(floor(abs($offset) / $buffer_delay + 0.5))}]
-  puts "cts: round $round, partitions [format %+.1f $offset] ps from the registers, $stages delay buffers of [format %.1f $buffer_delay] ps"
-  for {set stage 0} {$stage < $stages} {incr stage} {
+  set last_slow_lag $slow_lag
+  set last_fast_lag $fast_lag
+  set stages 0
+  set best_error [expr {max(abs($slow_lag), abs($fast_lag))}]
+  for {set count -16} {$count <= 16} {incr count} {
+    set error [expr {max(abs($slow_lag + $count * $slow_delay), abs($fast_lag + $count * $fast_delay))}]
+    if {$error < $best_error - 1.0} {
+      set stages $count
+      set best_error $error
+    }
+  }
+  puts [format "cts: round %d, partitions %+.1f ps (slow) and %+.1f ps (fast) from the registers, %+d delay buffers of %.1f and %.1f ps" \
+    $round $slow_lag $fast_lag $stages $slow_delay $fast_delay]
+  for {set stage 0} {$stage < abs($stages)} {incr stage} {
     set name clkdly_${delay_buffers}
-    if {$offset > 0} {
+    if {$stages > 0} {
       set loads [get_pins clkpart_root/A]
     } else {
       set loads [lmap iterm $tree_roots {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
@@ -252,6 +391,7 @@ report_worst_slack -min
 # SETUP REPAIR
 repair_design
 repair_timing -setup -repair_tns 100
+place_port_buffers
 detailed_placement
 check_placement -verbose
 global_connect
@@ -264,7 +404,7 @@ save_stage cts
 
 # CLOCK REPORT
 set report [open $build/reports/cts_clock.rpt w]
-puts $report "partition insertion delay at slow [format %.1f $insertion] ps, $delay_buffers delay buffers"
+puts $report "partition insertion delay [format %.1f $slow_insertion] ps (slow), [format %.1f $fast_insertion] ps (fast), $delay_buffers delay buffers"
 foreach corner $corners {
   set registers [format %.1f [mean_clock_arrival clk $corner]]
   set pins {}

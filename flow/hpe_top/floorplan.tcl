@@ -56,12 +56,15 @@ set demand [expr {$broadcast + $chain + $table + $apb + $status}]
 
 # Horizontal capacity on M4 and M6, less the 25% that global routing holds
 # back on every layer and the share of M6 that the spine straps take. M2 is
-# left to the cells.
+# left to the cells. The buses may fill 85% of it, because the spine's own
+# logic crosses the same cut. Sized for the buses alone, the centre cut ran
+# M4 at 97% and M6 at 91% and overflowed there.
 set m6_strap_share [expr {2 * (0.288 + 0.096) / 5.4}]
 set tracks_per_um [expr {0.75 * (1 / 0.048 + (1 - $m6_strap_share) / 0.064)}]
+set bus_share 0.85
 set row_height 0.27
 set halo_rows 4
-set spine_rows [expr {int(ceil($demand / $tracks_per_um / $row_height))}]
+set spine_rows [expr {int(ceil($demand / ($bus_share * $tracks_per_um) / $row_height))}]
 set spine_height [expr {$spine_rows * $row_height}]
 puts [format "floorplan: spine demand %d wires (broadcast %d, chain %d, table %d, APB %d, status and scan %d)" \
   $demand $broadcast $chain $table $apb $status]
@@ -213,11 +216,6 @@ foreach port $west_ports {
 # output stage at the north side, each flop under the mean position of the
 # pins that it serves. Flops shared by more than a few pins (valid, pointers)
 # are left to the placer.
-proc pin_x {port} {
-  set bterm [[ord::get_db_block] findBTerm $port]
-  set box [$bterm getBBox]
-  return [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
 
 # Flops are reached through at most three levels of buffers, inverters or
 # muxes between the pin and the register.
@@ -263,79 +261,6 @@ proc interface_flops {ports direction limit} {
   return [lsort -real -index 1 $flops]
 }
 
-proc row_orient {y} {
-  set block [ord::get_db_block]
-  set target [expr {round($y * [$block getDbUnitsPerMicron])}]
-  foreach row [$block getRows] {
-    if {[lindex [$row getOrigin] 1] == $target} {
-      return [$row getOrient]
-    }
-  }
-  error "floorplan: no row at y $y"
-}
-
-# Widths are those of the scan twins, which replace the flops before placement.
-proc scan_width {inst} {
-  set master [$inst getMaster]
-  if {[regsub {^DFFHQN(x\d)_ASAP7_75t_\w+$} [$master getName] {SDFH\1_ASAP7_75t_L} twin]} {
-    set master [[ord::get_db] findMaster $twin]
-  }
-  return [expr {double([$master getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
-# A band is a few rows that are filled left to right, each flop at the first
-# free site at or after its target that clears the taps already in the row.
-proc row_blockages {y} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set target [expr {round($y * $dbu)}]
-  set spans {}
-  foreach inst [$block getInsts] {
-    if {![$inst isFixed] || [[$inst getMaster] getType] eq "BLOCK"} continue
-    set box [$inst getBBox]
-    if {[$box yMin] == $target} {
-      lappend spans [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
-    }
-  }
-  return [lsort -real -index 0 $spans]
-}
-
-proc place_band {flops bottom rows} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set ends {}
-  set blockages {}
-  for {set row 0} {$row < $rows} {incr row} {
-    lappend ends 0.0
-    lappend blockages [row_blockages [expr {$bottom + $row * 0.27}]]
-  }
-  foreach entry $flops {
-    lassign $entry name x
-    set inst [$block findInst $name]
-    set width [scan_width $inst]
-    set best -1
-    for {set row 0} {$row < $rows} {incr row} {
-      set left [expr {ceil(max($x - $width / 2, [lindex $ends $row]) / 0.054 - 1e-6) * 0.054}]
-      foreach span [lindex $blockages $row] {
-        lassign $span start end
-        if {$left < $end && $left + $width > $start} {
-          set left [expr {ceil($end / 0.054 - 1e-6) * 0.054}]
-        }
-      }
-      if {$best < 0 || $left < $best_left} {
-        set best $row
-        set best_left $left
-      }
-    }
-    set y [expr {$bottom + $best * 0.27}]
-    $inst setOrient [row_orient $y]
-    $inst setLocation [expr {round($best_left * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus FIRM
-    lset ends $best [expr {$best_left + $width}]
-  }
-  return [llength $flops]
-}
-
 # Each band gets enough rows to fill three quarters of the span of its pins.
 proc band_rows {flops span} {
   set block [ord::get_db_block]
@@ -346,13 +271,17 @@ proc band_rows {flops span} {
   return [expr {int(ceil($width / (0.75 * $span)))}]
 }
 
+# The rows next to the keep-out are left to the port buffers.
 set span [expr {$middle_right - $middle_left}]
+set stream_buffer_rows [port_buffer_rows $stream_ports]
 set stream_flops [interface_flops $stream_ports in 20]
 set stream_rows [band_rows $stream_flops $span]
-place_band $stream_flops $core_bottom $stream_rows
+place_band $stream_flops [expr {$core_bottom + $stream_buffer_rows * 0.27}] $stream_rows
+set axi_buffer_rows [port_buffer_rows $axi_ports]
 set axi_flops [interface_flops $axi_ports out 4]
 set axi_rows [band_rows $axi_flops $span]
-place_band $axi_flops [expr {$core_top - $axi_rows * 0.27}] $axi_rows
+place_band $axi_flops [expr {$core_top - ($axi_buffer_rows + $axi_rows) * 0.27}] $axi_rows
 puts "floorplan: [llength $stream_flops] stream input flops in $stream_rows rows and [llength $axi_flops] AXI output flops in $axi_rows rows under their pins"
+puts "floorplan: $stream_buffer_rows south and $axi_buffer_rows north rows kept for port buffers"
 
 save_stage floorplan

@@ -3,6 +3,7 @@ open_stage hold 1
 set_cell_rules
 set_wire_rc -clock -layer M5
 source $::env(TOP_ROUTING)
+set_m7_pitch 0.068
 
 # GLOBAL ROUTE
 global_route -allow_congestion -congestion_iterations 15 -verbose \
@@ -10,13 +11,16 @@ global_route -allow_congestion -congestion_iterations 15 -verbose \
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/groute_routed.rpt
+report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end >> $build/reports/groute_routed.rpt
 
 # SETUP REPAIR
 # Only the nets of new and resized cells are routed again. Hold was repaired
 # at the fast corner before and is reported from a session of its own.
 global_route -start_incremental
-repair_design
+repair_design -verbose
 repair_timing -setup -repair_tns 100
+place_port_buffers
 detailed_placement
 check_placement -verbose
 global_connect
@@ -26,4 +30,5 @@ estimate_parasitics -global_routing
 report_design_area
 report_worst_slack -max
 report_tns -max
+set_m7_pitch real
 save_stage groute

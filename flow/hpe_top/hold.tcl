@@ -12,6 +12,7 @@ report_tns -min
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 15
 set_cell_rules
+place_port_buffers
 detailed_placement
 check_placement -verbose
 global_connect

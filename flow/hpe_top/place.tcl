@@ -6,8 +6,11 @@ set_cell_rules
 # PORT BUFFERS
 # Stream and AXI pins lie across a partition from the spine, about 180 um
 # of M7 with no room for a repeater, so every output gets a strong buffer.
-buffer_ports -inputs
-buffer_ports -outputs -buffer_cell BUFx12f_ASAP7_75t_L
+buffer_ports -inputs -buffer_cell $input_buffer
+buffer_ports -outputs -buffer_cell $output_buffer
+
+# PORT BUFFERS UNDER THEIR PINS
+place_port_buffers
 
 # GLOBAL PLACEMENT
 global_placement -incremental -timing_driven -density 0.6
@@ -15,11 +18,13 @@ global_placement -incremental -timing_driven -density 0.6
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
+place_port_buffers
 detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+place_port_buffers
 detailed_placement
 check_placement -verbose
 

@@ -11,6 +11,7 @@ estimate_parasitics -placement
 # where the overflow lies, and each round takes most of a minute here.
 if {[info exists ::env(REPORT_ROUTE)] && $::env(REPORT_ROUTE)} {
   source $::env(TOP_ROUTING)
+  set_m7_pitch 0.068
   global_route -allow_congestion -congestion_iterations 10 -verbose \
     -congestion_report_file $build/reports/${stage}_congestion.rpt
 } else {

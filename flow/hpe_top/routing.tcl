@@ -36,3 +36,33 @@ foreach left $partition_boxes {
     }
   }
 }
+
+# M7 OVER THE PARTITIONS
+# The global router halves a layer over every obstruction on the layer below
+# when the layer's default via is wider than 0.8 of its track pitch, to leave
+# room for fat vias. The M6-M7 via is 0.054 um on a pitch of 0.064 um, so M7
+# was halved over all the partitions, where no wire drops from it, and the
+# pin wires stepped sideways near their pins, over the partitions, where no
+# horizontal track exists. For global routing only, M7 is given a track pitch
+# of 0.068 um, which keeps it off that list at 94% of its real capacity. The
+# real tracks are put back before the database is written.
+proc set_m7_pitch {pitch} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M7]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid $layer]
+  if {![info exists ::m7_tracks]} {
+    set ::m7_tracks [list [$grid getGridPatternX 0] [$grid getGridPatternY 0]]
+  }
+  lassign $::m7_tracks x_pattern y_pattern
+  lassign $x_pattern origin count step
+  odb::dbTrackGrid_destroy $grid
+  set grid [odb::dbTrackGrid_create $block $layer]
+  if {$pitch eq "real"} {
+    $grid addGridPatternX {*}$x_pattern
+  } else {
+    set new_step [expr {round($pitch * $dbu)}]
+    $grid addGridPatternX $origin [expr {($count - 1) * $step / $new_step + 1}] $new_step
+  }
+  $grid addGridPatternY {*}$y_pattern
+}

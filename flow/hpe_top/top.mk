@@ -117,7 +117,7 @@ $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v $(PART_VIEWS)/hpe_part.le
 $(eval $(call top_stage,pdn,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call top_stage,scan,$(TOP_BUILD)/pdn.odb))
 $(eval $(call top_stage,place,$(TOP_BUILD)/scan.odb))
-$(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,slow))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb))
 $(eval $(call top_stage,hold,$(TOP_BUILD)/cts.odb,fast))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/hold.odb $(TOP_FLOW)/routing.tcl,slow))
 $(eval $(call top_stage,route,$(TOP_BUILD)/groute.odb $(TOP_FLOW)/routing.tcl,slow))
@@ -180,10 +180,14 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/gds.log; exit 1; }
 
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb
+	klayout -zz -r scripts/layout_picture.py -rd design=$(TOP_BUILD)/final.def -rd lefs="$(TOP_LEFS)" -rd image=$@ \
+	  > $(TOP_BUILD)/logs/final_picture.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/final_picture.log; exit 1; }
+
 .PHONY: cts-top route-top final-top
 cts-top: $(TOP_BUILD)/hold.odb $(TOP_BUILD)/reports/hold_slow.rpt $(TOP_BUILD)/reports/hold_fast.rpt
 route-top: $(TOP_BUILD)/route.odb $(TOP_BUILD)/reports/groute_slow.rpt $(TOP_BUILD)/reports/groute_fast.rpt
-final-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
+final-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 
 .PHONY: floorplan-top place-top groute-top
 floorplan-top: $(TOP_BUILD)/pdn.odb
