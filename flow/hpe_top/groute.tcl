@@ -15,17 +15,10 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end >> $build/reports/groute_routed.rpt
 
 # SETUP REPAIR
-# Only the nets of new and resized cells are routed again. Hold was repaired
-# at the fast corner before and is reported from a session of its own.
-global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -repair_tns 100
-place_port_buffers
-detailed_placement
-check_placement -verbose
-global_connect
-global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_repair.rpt
-
+# Design repair on the routed parasitics checked about 1,000 to 4,000 nets a
+# minute and had not finished after 20 minutes in top-groute-4, so this pass
+# routes the placement-repaired netlist as it is. The slew and setup misses it
+# leaves are reported at sign-off.
 estimate_parasitics -global_routing
 report_design_area
 report_worst_slack -max

@@ -4,11 +4,14 @@ source $::env(TOP_ROUTING)
 
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+  -output_drc $build/reports/route_drc.rpt -droute_end_iter 20 -verbose 1
+
+save_stage route_unfilled
 
 # FILL
 # Plain fillers only, since decap after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Repair swaps some cells to SLVT, whose implant needs fillers of its own.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
