@@ -8,7 +8,9 @@ ideal before the tree. Overflow is global-route overflow, DRC the detailed
 router's count. Records of the runs are in the files named in the last column. The commit
 column names the RTL that was run. The stage scripts of ``top-groute-3`` and
 ``top-hold-1`` are those of commit f8c2ee9, and those of ``part-cts-2`` onwards
-are committed with this table.
+are committed with this table. The partition runs from ``part-place-3`` on
+used the stage scripts of commits b578bcc to e33948d, and the top runs from
+``top-place-3`` on those of 90b73e2.
 
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 run            commit  level     stage         WNS     TNS      hold   overflow   DRC   area            record
@@ -21,10 +23,17 @@ part-cts-2     109b372 hpe_part  clock tree    -4.3    -16      -8.6   not run  
 part-cts-3     109b372 hpe_part  clock tree    -16.4   -352     +2.5   not run    --    57.2% of core   part-clock-tree-2.rst
 part-groute-2  109b372 hpe_part  global route  -9.2    -61      +4.7   0          --    57.6% of core   part-clock-tree-2.rst
 part-route-1   109b372 hpe_part  detail route  --      --       --     --         14    57.6% of core   part-clock-tree-2.rst
+part-place-3   109b372 hpe_part  placement     -1.3    -2.0     -5.9   not run    --    53.6% of core   part-route-2.rst
+part-cts-4     109b372 hpe_part  clock tree    -8.7    -55.6    +6.6   not run    --    56.1% of core   part-route-2.rst
+part-groute-4  109b372 hpe_part  global route  -1.8    -1.8     +6.9   0          --    56.2% of core   part-route-2.rst
+part-route-2   109b372 hpe_part  detail route  --      --       --     --         15    56.2% of core   part-route-2.rst
 top-place-1    cf85ed8 hpe_top   placement     -263.1  -72,263  +10.4  96,769     --    37,134 cells    top-trial-placement.rst
 top-place-2    109b372 hpe_top   placement     +0.4    0        +11.7  not run    --    35,791 cells    top-trial-placement.rst
 top-groute-3   109b372 hpe_top   global route  +0.4    0        +11.7  9,794      --    35,824 cells    top-route-clock-1.rst
 top-hold-1     109b372 hpe_top   clock tree    -88.0   -2,615   +2.1   not run    --    40,290 cells    top-route-clock-1.rst
+top-place-3    348c30c hpe_top   placement     -6.3    -6.3     +14.6  not run    --    35,401 cells    top-route-2.rst
+top-hold-2     348c30c hpe_top   clock tree    -66.8   -1,412   +4.5   not run    --    40,406 cells    top-route-2.rst
+top-groute-4   348c30c hpe_top   global route  -358.5  -34,200  --     21         --    40,406 cells    top-route-2.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 419.6 um
