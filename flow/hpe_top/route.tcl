@@ -3,8 +3,9 @@ open_stage groute 1
 source $::env(TOP_ROUTING)
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $build/reports/route_drc.rpt -droute_end_iter 20 -verbose 1
+# M8 stays out of detailed routing. Global routing named it only to keep M7 open.
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 20 -verbose 1
 
 save_stage route_unfilled
 
