@@ -2,6 +2,7 @@ source flow/hpe_part/session.tcl
 load_stage route
 set ::clock_tree_built 1
 read_constraints
+set_parasitics
 set_cell_rules
 set block [ord::get_db_block]
 
