@@ -127,13 +127,18 @@ $(PART)/route.odb: $(PART)/route.stamp
 
 eco-part: $(PART)/eco.odb
 
+# PART_ECO=0 only takes out the supply shapes at router markers, with no repair and
+# no rerouting. The ECO's detailed route checks the whole block again, and its first
+# round alone took ten minutes.
+PART_ECO ?= 1
+
 $(PART)/eco.stamp: FORCE $(PART)/route.odb
-	$(call update_stamp,$(PART)/route.odb flow/hpe_part/extract.tcl flow/hpe_part/eco.tcl $(PART_SESSION),$(NUM_CORES))
+	$(call update_stamp,$(PART)/route.odb flow/hpe_part/extract.tcl flow/hpe_part/eco.tcl $(PART_SESSION),$(NUM_CORES) eco $(PART_ECO))
 
 # Extraction runs in a session of its own, since it drops the router's patches.
 $(PART)/eco.odb: $(PART)/eco.stamp
 	$(PART_ENV) EXTRACT_STAGE=route $(OPENROAD) -log $(PART)/extract.log flow/hpe_part/extract.tcl
-	$(PART_ENV) NUM_CORES=$(NUM_CORES) $(OPENROAD) -log $(PART)/eco.log flow/hpe_part/eco.tcl
+	$(PART_ENV) NUM_CORES=$(NUM_CORES) PART_ECO=$(PART_ECO) $(OPENROAD) -log $(PART)/eco.log flow/hpe_part/eco.tcl
 
 # HPE_PART FINAL DATABASE AND GDS
 PART_GDS = $(foreach vt,$(STDCELL_VTS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -95,7 +95,11 @@ set timing_repair [expr {[lindex $before 0] < 0 || [lindex $before 2] < 0}]
 # One buffer at the port makes everything after it common.
 set clock_port [$block findBTerm clk]
 set clock_port_loads [llength [[$clock_port getNet] getITerms]]
-if {$timing_repair || [dict size $marker_nets] > 0 || $clock_port_loads > 1} {
+set eco_enabled [expr {$::env(PART_ECO) ne "0"}]
+if {!$eco_enabled} {
+    puts "eco: PART_ECO=0, no timing repair, clock port buffer or rerouting"
+}
+if {$eco_enabled && ($timing_repair || [dict size $marker_nets] > 0 || $clock_port_loads > 1)} {
     # REPAIR
     # The margins cover the gap between this extraction and sign-off's. Unchanged cells are
     # locked while the new ones are legalised, so that only repaired nets need new wires.
