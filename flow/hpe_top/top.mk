@@ -180,8 +180,10 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/gds.log; exit 1; }
 
-$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb
-	klayout -zz -r scripts/layout_picture.py -rd design=$(TOP_BUILD)/final.def -rd lefs="$(TOP_LEFS)" -rd image=$@ \
+# The DEF drawing shows only the grid over the partitions, so the final picture
+# is drawn like the placed one.
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb $(TOP_FLOW)/picture.tcl
+	PICTURE_DB=$(TOP_BUILD)/final.odb PICTURE=$@ openroad -no_init -exit $(TOP_FLOW)/picture.tcl \
 	  > $(TOP_BUILD)/logs/final_picture.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/final_picture.log; exit 1; }
 
 .PHONY: cts-top route-top final-top
