@@ -70,3 +70,51 @@ The ECO stage takes out the supply shapes that a marker touches and routes
 the nets at every marker again. The lasting fixes belong in the floorplan:
 pins off the strap positions and a gap between stacked macros. They were
 not made in this pass, since a floorplan change restarts every stage.
+
+``part-route-3`` ran the same route again with the fill fixed. It ended with
+the same 15 markers after 20 rounds (1 h 33 min on 8 threads)::
+
+    router_violations 15
+    antenna_nets 0
+    [INFO DPL-0001] Placed 295119 filler instances.
+
+ECO and final database
+----------------------
+
+The extracted route read setup -32.7 ps (TNS -646 ps) at SS and hold
+-8.0 ps at FF. The first ECO run stopped in ``repair_timing`` (RSZ-0089, no
+wire RC set in the stage). The second repaired 104 cells and 26 hold
+endpoints, to +3.2 ps setup and +4.0 ps hold with estimated wires for the new
+nets, put a buffer on the clock port, and took out 44 supply shapes at 11
+markers, with both grids still in one piece::
+
+    eco: 13 nets at router markers, 44 supply via shapes taken out
+    eco: clock port buffer for 2 loads
+    eco: 104 cells new or changed, 270 nets to route again
+
+Its detailed route then spent ten minutes in the first round on the whole
+block and stood at 2,651 markers at 90%. With up to 64 rounds allowed and
+four markers that no reroute can clear, it was stopped. ``part-final-1`` is
+the routed database with the supply shapes taken out and nothing else
+(``make final-part PART_ECO=0``), so its timing is that of the route::
+
+    setup_wns_routed_ps -32.7
+    setup_tns_routed_ps -646.1
+    hold_wns_routed_ps -8.0
+    hold_tns_routed_ps -8.3
+
+The final stage wrote the database, DEF, netlist and SPEF, and then stopped
+in its own report: the SDC read after extraction left 9,582 endpoints
+unconstrained. The stage now reads it first. The GDS and the picture were
+made from the files it had written.
+
+Not done
+--------
+
+- The ECO with a bounded detailed route (a few rounds) and the clock port
+  buffer, which the next run should take.
+- Pins off the strap positions and a gap between stacked macros, in the
+  floorplan.
+- The partition was synthesised from all RTL files at commit 109b372. A
+  synthesis from the partition's own file list, as the Makefile now does,
+  gave the same 35,815 cells and the same statistics under other net names.

@@ -181,3 +181,44 @@ Not done
 - Detailed route, extraction, the final database, the GDS, the layout
   picture and ``signoff`` on the top were not run, so ``final.tcl`` and the
   GDS rule are still untried.
+
+Detailed route and final database
+---------------------------------
+
+``top-final-1`` routed the global route of ``top-groute-4`` after the tree
+with no repair after global route (the design repair there takes about 40
+minutes), 20 rounds at most, and the SL fillers beside the L ones. The
+first attempt stopped at once on the router's old layer options (DRT-0509).
+The route took 54 minutes on 6 threads and ended at 1,930 markers::
+
+    Completing 100% with 22393 violations.    (round 0)
+    Completing 100% with 2313 violations.     (round 3)
+    route: 1930 router violations
+
+======================== ===== ===== ===== ===== ===== =======
+marker                   M5    M6    M7    V6    total
+======================== ===== ===== ===== ===== =======
+Rect Only                --    --    1,755 --    1,755
+Metal Spacing            1     2     116   --    119
+Lef58CutSpacingTable     --    --    --    33    33
+Lef58EolKeepOut          --    --    14    --    14
+Short                    1     8     --    --    9
+======================== ===== ===== ===== ===== =======
+
+Nearly all are on M7 at the stream and AXI pins on the die's north and south
+edges, where the wire from the pin steps off the pin's track::
+
+    srcs: net:m_axi_wdata[239]
+    bbox = (233.1520, 428.8680) - (233.1840, 428.9320) on Layer M7
+
+The cause has not been traced. A likely one is that the pins sit on the real
+M7 tracks while global routing used the 0.068 um pitch, so that the guides at
+the pins do not line up with them. The next run should place the pins on tracks of the routing pitch, or restore the
+real pitch for the last rounds of global routing. The cut spacing markers on
+V6 are at the M6 to M7 power vias (the deck wants 45 nm between cuts).
+
+The final stage saved the database, DEF and netlist in 24 s, and the GDS was
+streamed with the routed partition's GDS (``part-final-1``) in its eight
+places. ``signoff`` ran on it with the partition views written from
+``part-final-1``, one corner per run, while the top had been balanced
+against the views of ``part-cts-3``.
