@@ -34,3 +34,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]"]
+reason = "every write is one 64-byte line at a line-aligned address, so the low six address bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are 32-bit words at word-aligned addresses, and the bridge captures a transfer in its setup phase and holds pready low until the core answers, so penable adds nothing"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge_toggle_q", "u_apb_bridge.request_toggle_q", "u_regs.irq_core"]
+reason = "request and acknowledge toggles of the APB bridge, and the level interrupt, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second", "u_port_reset_sync.u_first", "u_port_reset_sync.u_second"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the core and port-enable synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_bridge.u_apb_reset_sync.u_first", "u_apb_bridge.u_apb_reset_sync.u_second", "u_apb_bridge.u_bridge_reset_sync.u_first", "u_apb_bridge.u_bridge_reset_sync.u_second"]
+modes = ["func"]
+reason = "presetn is asserted asynchronously and released through a synchroniser in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.apb_addr_q", "u_apb_bridge.apb_write_q", "u_apb_bridge.apb_wdata_q"]
+reason = "held from the setup phase until the core acknowledges, and read only after the request toggle has passed its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.answer_rdata_q", "u_apb_bridge.answer_error_q"]
+reason = "written before the acknowledge toggle and read on the APB side only after that toggle has passed its synchroniser"
