@@ -27,6 +27,8 @@ part-place-3   109b372 hpe_part  placement     -1.3    -2.0     -5.9   not run  
 part-cts-4     109b372 hpe_part  clock tree    -8.7    -55.6    +6.6   not run    --    56.1% of core   part-route-2.rst
 part-groute-4  109b372 hpe_part  global route  -1.8    -1.8     +6.9   0          --    56.2% of core   part-route-2.rst
 part-route-2   109b372 hpe_part  detail route  --      --       --     --         15    56.2% of core   part-route-2.rst
+part-route-3   109b372 hpe_part  detail route  --      --       --     --         15    56.2% of core   part-route-2.rst
+part-final-1   109b372 hpe_part  sign-off      -47.6   -1,715   -1.7   --         4     56.2% of core   part-route-2.rst
 top-place-1    cf85ed8 hpe_top   placement     -263.1  -72,263  +10.4  96,769     --    37,134 cells    top-trial-placement.rst
 top-place-2    109b372 hpe_top   placement     +0.4    0        +11.7  not run    --    35,791 cells    top-trial-placement.rst
 top-groute-3   109b372 hpe_top   global route  +0.4    0        +11.7  9,794      --    35,824 cells    top-route-clock-1.rst
@@ -34,6 +36,7 @@ top-hold-1     109b372 hpe_top   clock tree    -88.0   -2,615   +2.1   not run  
 top-place-3    348c30c hpe_top   placement     -6.3    -6.3     +14.6  not run    --    35,401 cells    top-route-2.rst
 top-hold-2     348c30c hpe_top   clock tree    -66.8   -1,412   +4.5   not run    --    40,406 cells    top-route-2.rst
 top-groute-4   348c30c hpe_top   global route  -358.5  -34,200  --     21         --    40,406 cells    top-route-2.rst
+top-final-1    348c30c hpe_top   sign-off      -444.6  -58,180  -160.9 21         1,930 40,406 cells    top-route-2.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 419.6 um
@@ -42,3 +45,9 @@ a clock tree; the top's clock tree used views from ``part-cts-3``. ``part-route-
 stopped at the router's iteration 17 of 64 with 14 to 21 markers left, all M3
 and M4 spacing and shorts, so it wrote no database. The bench runs that changed the design are in
 ``bench-rates.rst``.
+
+The ``sign-off`` rows give the figures of ``signoff run`` on the final
+database (setup at SS, hold the worst over all corners, DRC the sign-off
+routing check's count). ``part-final-1`` is the route of ``part-route-3``
+without the ECO's repair and reroute. ``top-final-1`` was routed from
+``top-groute-4`` without repair, and its overflow is that of global route.
