@@ -44,10 +44,10 @@ from a report, a review or a failing test, named in the commit.
 | partition utilization | 56% | 53.6% placed, 56.2% at global route | part-place-3, part-groute-4 |
 | partition aspect ratio | at most 1.5:1 | 1.48 (122.4 x 181.2 um core) | part-place-3 |
 | top channels between partitions | at most 10 um | 7.236 um | top-place-3 |
-| setup at 1.0 GHz, slow corner | slack >= 0 | partition -32.7 ps routed (TNS -646 ps); top -66.8 ps after the tree, -358.5 ps with global-route wires | part-final-1, top-hold-2, top-groute-4 |
-| hold, fast corner | slack >= 0 | partition -8.0 ps routed; top +4.5 ps after the tree | part-final-1, top-hold-2 |
+| setup at 1.0 GHz, slow corner | slack >= 0 | partition -47.6 ps at sign-off (-32.7 ps in the flow's own extraction); top -444.6 ps at sign-off, routed without repair | part-final-1, top-final-1 |
+| hold, every corner | slack >= 0 | partition -1.7 ps at sign-off (FF); top -160.9 ps at sign-off (SS) | part-final-1, top-final-1 |
 | SLVT share | at most 32% of cells | 2.9% partition at global route; 0.75% partition, 0.18% top, 0.68% overall placed (`make check-slvt`, part-place-2, top-place-2) | part-groute-4 |
-| static IR drop | 3% per rail (0.75% partition, 2.25% top) | see "Sign-off results" | part-final-1 |
+| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.40% VDD, 0.44% VSS; top 0.52% VDD, 0.51% VSS (sign-off, over the block pins) | part-final-1, top-final-1 |
 | no `fakeram_256x128` | none in any netlist, DEF or GDS | none (`make check-withdrawn`) | CI |
 | cells | about 20,000 a partition, 16,000 top | 35,815 a partition, 35,401 top at synthesis and placement | part-place-3, top-place-3 |
 
@@ -107,7 +107,10 @@ simulation, placement, grid, parasitics, corners, power, IR drop (0.52% VDD,
 crossings failed in that run on unlisted constant AXI address bits, unread
 APB inputs and 87 unlisted crossings; the entries now in
 `signoff/hpe_top.toml` make both pass (`--only structure,crossings` on the
-same database). TOP_DRC_PLACEHOLDER
+same database). The top's DRC deck had finished 213 of its 448 windows
+after 40 minutes when this pass was landed, so drc, levels, goals and record
+of the top have no result from this run. The levels row in the table above
+follows from the partition's FAIL.
 
 **Flat timing** (`make check-flat` on both runs' netlists and SPEF):
 it fails. At SS in func, setup is -444.6 ps
