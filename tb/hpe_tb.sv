@@ -216,6 +216,7 @@ module hpe_tb;
   apb_req_t    mix_req [$];
   logic [31:0] mix_rdata [$];
   bit          mix_err [$];
+  localparam int FETCH_SWEEP = 13;      // rst_n steps of the reset-at-fetch sweep, one cycle apart
   int          block_next     = 1;
   int          plan_n [1024];           // fill of each radix partition once the queued beats are in
   int          first_base_h   = -1;     // REGION_BASE_LO written by the first access after a reset
@@ -2175,6 +2176,62 @@ module hpe_tb;
       rst_n = 1'b1;
     endtask
 
+    // Sweeps rst_n across the edges around the table fetch for a line held at its limit. A reset
+    // at the fetch edge moves the write-back index without loading the entry. The held entry never
+    // drains and must read back as written after every step. A fresh entry drains ahead of it in
+    // each step, which keeps the fetch on the same edge.
+    static task automatic reset_at_fetch();
+      int          held;
+      int          ahead [$];
+      int          rows [$];
+      longint      accepted;
+      longint      t0;
+      logic [31:0] held_offset;
+      logic [31:0] held_limit;
+      logic [31:0] offset;
+      logic [31:0] limit;
+      logic [31:0] tail;
+
+      // entries of partition 0 outside the subset
+      for (int v = 1; v < 127 && ahead.size() < FETCH_SWEEP + 1; v++)
+        if (!(v inside {subset}))
+          ahead.push_back(v);
+      held = ahead.pop_back();
+
+      for (int step = 0; step < FETCH_SWEEP; step++) begin
+        post_fresh(ahead[step], 4);
+        post_fresh(held, 0);
+        enable_stream();
+        held_offset = off_m[held];
+        held_limit  = lim_m[held];
+
+        // one line to drain, then one to wait
+        rows.delete();
+        for (int i = 0; i < 8; i++)
+          rows.push_back((i < 4) ? ahead[step] : held);
+        accepted = beats_accepted;
+        t0 = cycle;
+        queue_rows(rows, 1'b0);
+        while (beats_accepted < accepted + 2 && cycle - t0 < 200)
+          wait_clocks(1);
+        if (beats_accepted < accepted + 2)
+          error($sformatf("reset at fetch, step %0d: beats not accepted after 200 cycles", step));
+
+        wait_clocks(step);
+        off_edge();
+        reset_fall = $realtime;
+        rst_n = 1'b0;
+        bench_core_reset();
+        wait_reset_end(50.0);
+        wait_clocks(5);
+
+        read_entry(held, offset, limit, tail);
+        if (offset != held_offset || limit != held_limit)
+          error($sformatf("entry %0d held at its limit reads %h %h after rst_n %0d cycles after its beat, expected %h %h",
+                          held, offset, limit, step, held_offset, held_limit));
+      end
+    endtask
+
     static task automatic run_reset_core();
       int          n;
       bit          err;
@@ -2255,6 +2312,8 @@ module hpe_tb;
       wait_flush_done(20000);
       check_counters("relation after rst_n during a flush");
       clear_flush_done(1'b1);
+
+      reset_at_fetch();
     endtask
 
     static task automatic core_reset_mid_traffic(int kind);
