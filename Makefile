@@ -133,7 +133,7 @@ eco-part: $(PART)/eco.odb
 PART_ECO ?= 1
 
 $(PART)/eco.stamp: FORCE $(PART)/route.odb
-	$(call update_stamp,$(PART)/route.odb flow/hpe_part/extract.tcl flow/hpe_part/eco.tcl $(PART_SESSION),$(NUM_CORES) eco $(PART_ECO))
+	$(call update_stamp,$(PART)/route.odb flow/hpe_part/extract.tcl flow/hpe_part/eco.tcl flow/eco_nets.tcl $(PART_SESSION),$(NUM_CORES) eco $(PART_ECO))
 
 # Extraction runs in a session of its own, since it drops the router's patches.
 $(PART)/eco.odb: $(PART)/eco.stamp

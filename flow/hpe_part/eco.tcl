@@ -1,4 +1,5 @@
 source flow/hpe_part/session.tcl
+source flow/eco_nets.tcl
 load_stage route
 set ::clock_tree_built 1
 read_constraints
@@ -23,17 +24,6 @@ proc slacks {} {
 }
 set before [slacks]
 puts "eco: routed setup [format %.1f [lindex $before 0]] ps, hold [format %.1f [lindex $before 2]] ps"
-
-# Every net's pins, so that a net whose pins change can be found after repair.
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        dict set pins [$net getName] [lsort [lmap term [$net getITerms] {
-            list [[$term getInst] getName] [[$term getMTerm] getName]}]]
-    }
-    return $pins
-}
 
 # NETS AT ROUTER MARKERS
 set marker_nets {}
@@ -87,7 +77,7 @@ puts "eco: [dict size $marker_nets] nets at router markers, [dict size $supply_v
 # since every round costs a detailed route.
 set changed 0
 set rerouted 0
-set timing_repair [expr {[lindex $before 0] < 0 || [lindex $before 2] < 0}]
+set timing_repair [expr {[lindex $before 0] < 20 || [lindex $before 2] < 6}]
 
 # The tree leaves the clock port driving both the root buffer and the builder's delay
 # chain. Timed flat, the wire from the top's last buffer to those two is then not common
@@ -104,10 +94,7 @@ if {$eco_enabled && ($timing_repair || [dict size $marker_nets] > 0 || $clock_po
     # The margins cover the gap between this extraction and sign-off's. Unchanged cells are
     # locked while the new ones are legalised, so that only repaired nets need new wires.
     set old_pins [net_pins]
-    set old_cells {}
-    foreach inst [$block getInsts] {
-        dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
+    set old_cells [cell_states]
     remove_fillers
     set_routing_layers -signal M2-M6 -clock M4-M6
     set_global_routing_layer_adjustment M2-M6 0.25
@@ -122,67 +109,35 @@ if {$eco_enabled && ($timing_repair || [dict size $marker_nets] > 0 || $clock_po
             -buffer_name clk_port_buffer -net_name clk_port -location [list $x $y]
         puts "eco: clock port buffer for $clock_port_loads loads"
     }
+    # Slew and capacitance first: part-final-1 had one scan input at 339.6 ps against
+    # the SDC's 320 ps limit. EST-0027 (no global route for some nets) is expected here.
+    repair_design -slew_margin 5 -cap_margin 5
     if {$timing_repair} {
-        repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal
+        # Margins from part-route-3: OpenROAD's extraction read setup -32.7 ps and hold
+        # -8.0 ps, sign-off -47.6 ps and -1.7 ps, so setup is 15 ps worse at sign-off.
+        repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
         unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
-        repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+        repair_timing -hold -hold_margin 6 -max_buffer_percent 5
         set_cell_rules
     }
 
-    set locked {}
-    set changed 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq $now} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        } else {
-            incr changed
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    set changed [legalise_changed $old_cells]
     check_placement -verbose
     connect_supplies
 
     # REROUTE
-    # Nets whose pins changed, or whose cells were resized or moved, lose their wires and
-    # are routed again. The rest keep theirs.
-    set new_pins [net_pins]
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        set dirty [expr {[dict exists $marker_nets $name] || ![dict exists $old_pins $name]
-            || [dict get $old_pins $name] ne [dict get $new_pins $name]}]
-        if {!$dirty} {
-            foreach term [$net getITerms] {
-                set inst [$term getInst]
-                set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-                if {![dict exists $old_cells [$inst getName]] || [dict get $old_cells [$inst getName]] ne $now} {
-                    set dirty 1
-                    break
-                }
-            }
-        }
-        if {$dirty && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
+    # Nets at router markers lose their wires too.
+    set rerouted [destroy_changed_wires $old_pins $old_cells $marker_nets]
     puts "eco: $changed cells new or changed, $rerouted nets to route again"
     global_route -end_incremental
     set_thread_count $::env(NUM_CORES)
 
     # detailed_route on a routed block can stop with DRT-1231 on nets that were not touched.
-    # The fallback keeps the guides and routes every signal net again.
+    # The fallback keeps the guides and routes every signal net again. The router stops
+    # after 10 rounds: with 64, the first round alone took ten minutes, and the ECO on
+    # part-route-3 was stopped before its route ended.
     if {[catch {detailed_route \
-            -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1} message]} {
+            -output_drc [report_file eco_drc.rpt] -droute_end_iter 10 -verbose 1} message]} {
         puts "eco: detailed_route stopped ($message), routing every signal net again"
         foreach net [$block getNets] {
             if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -190,7 +145,7 @@ if {$eco_enabled && ($timing_repair || [dict size $marker_nets] > 0 || $clock_po
             }
         }
         detailed_route \
-            -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1
+            -output_drc [report_file eco_drc.rpt] -droute_end_iter 10 -verbose 1
     }
     check_antennas -report_file [report_file eco_antenna.rpt]
 

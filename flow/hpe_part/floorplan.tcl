@@ -102,10 +102,14 @@ if {[llength $row_buffer] != 8 || [llength $table] != 1} {
 }
 
 # Macro y stays on a multiple of the M4 pitch, so the pins fall on tracks.
+# The north bank of each column stands 0.96 um (20 M4 pitches) above the south one. Abutted,
+# as in part-route-3, the wire to the first read-data pin, 0.048 um above the macro's south
+# edge, broke M4 spacing to the macro below (four markers at sign-off).
 set m4_pitch 0.048
+set stack_gap [expr {20 * $m4_pitch}]
 set bank_x [list 0.0 [expr {2 * $macro_width + $pin_channel + $bank_gap}]]
 set bank_base [expr {ceil($die_margin / $m4_pitch) * $m4_pitch}]
-set bank_y [list [expr {$bank_base + ceil($macro_height / $m4_pitch) * $m4_pitch}] $bank_base]
+set bank_y [list [expr {$bank_base + ceil($macro_height / $m4_pitch) * $m4_pitch + $stack_gap}] $bank_base]
 for {set bank 0} {$bank < 4} {incr bank} {
     set x [lindex $bank_x [expr {$bank % 2}]]
     set y [lindex $bank_y [expr {$bank / 2}]]

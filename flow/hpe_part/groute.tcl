@@ -26,7 +26,9 @@ puts "groute: before repair setup [format %.1f [lindex $before 0]] ps, tns [form
 # only their nets are routed again.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# part-groute-4 met setup here within 2 ps at a margin of 5 ps, and the routed block then
+# read -32.7 ps in OpenROAD's extraction and -47.6 ps at sign-off: the margin covers that.
+repair_timing -setup -setup_margin 40 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 set_cell_rules

@@ -214,3 +214,182 @@ proc place_port_buffers {} {
   }
   puts "port buffers: [llength $south] south and [llength $north] north in $south_rows and $north_rows rows, $beside more than 0.2 um beside their pin"
 }
+
+# PARTITION BALANCE
+# A partition's own tree is seen here only through the insertion delay of its
+# view (clock tree path), so its clk pin must lead the mean register arrival
+# by that much. The two trees scale differently between corners, so that a
+# branch balanced at the slow corner left the partitions 71 ps late at the
+# fast one. Delay buffers therefore go in front of whichever side brings the
+# worse of the two corners closest to zero, or come out of the other side's
+# chain where it has one. Each round measures what a buffer did in the round
+# before. Both corners must be loaded.
+proc view_insertion {corner} {
+  set stream [open $::views/hpe_part_$corner.lib]
+  set text [read $stream]
+  close $stream
+  if {![regexp {pin\("clk"\).*?min_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([\d.]+)"\).*?max_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} \
+      $text -> early late]} {
+    error "no clock tree path on clk in $::views/hpe_part_$corner.lib"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc partition_arrival {partitions corner} {
+  set total 0.0
+  foreach inst $partitions {
+    set vertex [lindex [[sta::find_pin [$inst getName]/clk] vertices] 0]
+    set total [expr {$total + [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]}]
+  }
+  return [expr {$total / [llength $partitions] * 1e12}]
+}
+
+# The mean is read first, because its search brings the arrivals up to date.
+proc partition_lag {partitions corner insertion} {
+  set mean [mean_clock_arrival clk $corner]
+  return [expr {[partition_arrival $partitions $corner] + $insertion - $mean}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_delay_buffer {inst} {
+  return [string match clkdly_* [$inst getName]]
+}
+
+# The delay buffers ahead of the partition branch, nearest the branch first.
+proc partition_delay_chain {} {
+  set chain {}
+  set net [[[[ord::get_db_block] findInst clkpart_root] findITerm A] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_delay_buffer $driver]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# The delay buffers ahead of the register tree, from the port down, and the
+# net that feeds the tree's roots.
+proc register_delay_chain {} {
+  set partition_chain [partition_delay_chain]
+  set chain {}
+  set net [[[ord::get_db_block] findBTerm clk] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_delay_buffer $inst] && [lsearch -exact $partition_chain $inst] < 0} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} break
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+  return [list $chain $net]
+}
+
+# A delay buffer comes out: its loads move to its input net.
+proc remove_delay_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+  }
+  [$inst findITerm A] disconnect
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc iterm_pins {iterms} {
+  return [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+}
+
+# parasitics: -placement, or -global_routing, where each round's edits are
+# routed incrementally before they are measured. stage names the log lines.
+proc balance_partitions {partitions parasitics fast_delay stage} {
+  set slow_insertion [view_insertion slow]
+  set fast_insertion [view_insertion fast]
+  set slow_delay 28.0
+  set stages 0
+  set added 0
+  set removed 0
+  set routed [expr {$parasitics eq "-global_routing"}]
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics $parasitics
+    set slow_lag [partition_lag $partitions slow $slow_insertion]
+    set fast_lag [partition_lag $partitions fast $fast_insertion]
+    if {$stages != 0} {
+      set slow_delay [expr {abs($slow_lag - $last_slow_lag) / abs($stages)}]
+      set fast_delay [expr {abs($fast_lag - $last_fast_lag) / abs($stages)}]
+    }
+    set last_slow_lag $slow_lag
+    set last_fast_lag $fast_lag
+    set stages 0
+    set best_error [expr {max(abs($slow_lag), abs($fast_lag))}]
+    for {set count -16} {$count <= 16} {incr count} {
+      set error [expr {max(abs($slow_lag + $count * $slow_delay), abs($fast_lag + $count * $fast_delay))}]
+      if {$error < $best_error - 1.0} {
+        set stages $count
+        set best_error $error
+      }
+    }
+    puts [format "%s: balance round %d, partitions %+.1f ps (slow) and %+.1f ps (fast) from the registers, %+d delay stages of %.1f and %.1f ps" \
+      $stage $round $slow_lag $fast_lag $stages $slow_delay $fast_delay]
+    if {$stages == 0} break
+    if {$routed} {
+      global_route -start_incremental
+    }
+    # stages > 0: the partitions are early, so the register chain loses a
+    # buffer or the partition branch gains one. stages < 0: the reverse.
+    for {set stage_index 0} {$stage_index < abs($stages)} {incr stage_index} {
+      lassign [register_delay_chain] register_chain register_net
+      set partition_chain [partition_delay_chain]
+      if {$stages > 0 && [llength $register_chain] > 0} {
+        remove_delay_buffer [lindex $register_chain end]
+        incr removed
+      } elseif {$stages < 0 && [llength $partition_chain] > 0} {
+        remove_delay_buffer [lindex $partition_chain 0]
+        incr removed
+      } else {
+        if {$stages > 0} {
+          set loads [get_pins clkpart_root/A]
+        } else {
+          # The port's net also feeds the partition side.
+          set branch [concat [list [[ord::get_db_block] findInst clkpart_root]] $partition_chain]
+          set loads [iterm_pins [lmap iterm [$register_net getITerms] {
+            if {![$iterm isInputSignal] || [lsearch -exact $branch [$iterm getInst]] >= 0} continue
+            set iterm
+          }]]
+        }
+        set name clkdly_${stage}_${added}
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $loads 0]] \
+          -load_pins $loads -buffer_name ${name}_buf -net_name $name
+        incr added
+      }
+    }
+    detailed_placement
+    if {$routed} {
+      global_route -end_incremental -allow_congestion
+    }
+  }
+  puts "$stage: balance added $added and removed $removed delay buffers"
+}

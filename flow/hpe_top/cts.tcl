@@ -313,77 +313,9 @@ estimate_parasitics -placement
 puts "cts: $checked port registers, [llength $port_pads] padded with $port_buffers buffers, [llength $port_moves] moved up"
 
 # PARTITION BALANCE
-# A partition's own tree is seen here only through the insertion delay of its
-# view (clock tree path), so its clk pin must lead the mean register arrival
-# by that much. The two trees scale differently between corners, so that a
-# branch balanced at the slow corner left the partitions 71 ps late at the
-# fast one. Delay buffers therefore go in front of whichever side brings the
-# worse of the two corners closest to zero. Each round measures what a buffer
-# added in the round before.
-proc view_insertion {corner} {
-  set stream [open $::views/hpe_part_$corner.lib]
-  set text [read $stream]
-  close $stream
-  regexp {pin\("clk"\).*?min_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([\d.]+)"\).*?max_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} \
-    $text -> early late
-  return [expr {($early + $late) / 2}]
-}
-
-proc partition_arrival {partitions corner} {
-  set total 0.0
-  foreach inst $partitions {
-    set vertex [lindex [[sta::find_pin [$inst getName]/clk] vertices] 0]
-    set total [expr {$total + [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]}]
-  }
-  return [expr {$total / [llength $partitions] * 1e12}]
-}
-
-# The mean is read first, because its search brings the arrivals up to date.
-proc partition_lag {partitions corner insertion} {
-  set mean [mean_clock_arrival clk $corner]
-  return [expr {[partition_arrival $partitions $corner] + $insertion - $mean}]
-}
-
-set slow_insertion [view_insertion slow]
-set fast_insertion [view_insertion fast]
-set delay_buffers 0
-set slow_delay 28.0
-set fast_delay [expr {$slow_delay * $fast_mean / $slow_mean}]
-set stages 0
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set slow_lag [partition_lag $partitions slow $slow_insertion]
-  set fast_lag [partition_lag $partitions fast $fast_insertion]
-  if {$stages != 0} {
-    set slow_delay [expr {abs($slow_lag - $last_slow_lag) / abs($stages)}]
-    set fast_delay [expr {abs($fast_lag - $last_fast_lag) / abs($stages)}]
-  }
-  set last_slow_lag $slow_lag
-  set last_fast_lag $fast_lag
-  set stages 0
-  set best_error [expr {max(abs($slow_lag), abs($fast_lag))}]
-  for {set count -16} {$count <= 16} {incr count} {
-    set error [expr {max(abs($slow_lag + $count * $slow_delay), abs($fast_lag + $count * $fast_delay))}]
-    if {$error < $best_error - 1.0} {
-      set stages $count
-      set best_error $error
-    }
-  }
-  puts [format "cts: round %d, partitions %+.1f ps (slow) and %+.1f ps (fast) from the registers, %+d delay buffers of %.1f and %.1f ps" \
-    $round $slow_lag $fast_lag $stages $slow_delay $fast_delay]
-  for {set stage 0} {$stage < abs($stages)} {incr stage} {
-    set name clkdly_${delay_buffers}
-    if {$stages > 0} {
-      set loads [get_pins clkpart_root/A]
-    } else {
-      set loads [lmap iterm $tree_roots {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $loads 0]] \
-      -load_pins $loads -buffer_name ${name}_buf -net_name $name
-    incr delay_buffers
-  }
-  detailed_placement
-}
+# The partition branch or the register tree gets delay buffers until the
+# partitions' flops meet the registers at both corners (balance_partitions).
+balance_partitions $partitions -placement [expr {$balance_step * $fast_mean / $slow_mean}] cts
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -404,7 +336,7 @@ save_stage cts
 
 # CLOCK REPORT
 set report [open $build/reports/cts_clock.rpt w]
-puts $report "partition insertion delay [format %.1f $slow_insertion] ps (slow), [format %.1f $fast_insertion] ps (fast), $delay_buffers delay buffers"
+puts $report "partition insertion delay [format %.1f [view_insertion slow]] ps (slow), [format %.1f [view_insertion fast]] ps (fast), [llength [lindex [register_delay_chain] 0]] delay buffers on the registers' side, [llength [partition_delay_chain]] on the partitions' side"
 foreach corner $corners {
   set registers [format %.1f [mean_clock_arrival clk $corner]]
   set pins {}

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-open_stage route 1
+open_stage eco 1
 
 # DATABASE, DEF AND NETLIST
 save_stage final

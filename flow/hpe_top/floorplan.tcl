@@ -118,7 +118,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # PIN TRACKS
 # Pins on the north and south edges sit on M7 tracks between the straps that
-# join the partitions to the grid.
+# join the partitions to the grid. A pin is one wire wide (0.032 um): M7 takes
+# rectangles only, and the wire on a pin of 0.064 um made a T that the router
+# marked at 1,755 of the pins' ends in top-final-1 (Rect Only).
 set m7 [[ord::get_db_tech] findLayer M7]
 set m4 [[ord::get_db_tech] findLayer M4]
 set m5 [[ord::get_db_tech] findLayer M5]
@@ -145,7 +147,7 @@ proc place_row {ports tracks edge layer} {
   set index 0
   foreach port $ports {
     set x [lindex $tracks [expr {int(($index + 0.5) * $step)}]]
-    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size {0.064 0.4} -force_to_die_boundary
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size {0.032 0.4} -force_to_die_boundary
     incr index
   }
 }

@@ -14,14 +14,44 @@ report_tns -max
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/groute_routed.rpt
 report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end >> $build/reports/groute_routed.rpt
 
-# SETUP REPAIR
-# Design repair on the routed parasitics checked about 1,000 to 4,000 nets a
-# minute and had not finished after 20 minutes in top-groute-4, so this pass
-# routes the placement-repaired netlist as it is. The slew and setup misses it
-# leaves are reported at sign-off.
+# PARTITION BALANCE ON ROUTED WIRES
+# The tree was balanced on placement estimates. In top-final-1 the routed
+# registers then came 160 ps after the partitions' flops (hold -160.9 ps at
+# SS), so the delay chains are set again on the global route's parasitics.
+set block [ord::get_db_block]
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "hpe_part"} continue
+    set inst
+  }]]
+# 18.5 ps is a delay buffer's share at the fast corner, from the tree stage.
+balance_partitions $partitions -global_routing 18.5 groute
+
+# DESIGN AND SETUP REPAIR
+# top-final-1 was routed without repair here and read -444.6 ps at sign-off,
+# on weak drivers of long wires (413 ps of slew on one flop's output). The
+# repair reads the global route's parasitics (in top-groute-4 design repair
+# here had not ended after 20 minutes, and is now given the time), and only the nets of new and
+# changed cells are routed again. Hold is repaired after routing, in a
+# session that loads the fast corner alone.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 20 -repair_tns 100
+place_port_buffers
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/groute_congestion_repair.rpt
+
 estimate_parasitics -global_routing
 report_design_area
 report_worst_slack -max
 report_tns -max
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/groute_repaired.rpt
 set_m7_pitch real
 save_stage groute

@@ -16,8 +16,14 @@ place_port_buffers
 global_placement -incremental -timing_driven -density 0.6
 
 # ELECTRICAL REPAIR
+# scan_en is held by case analysis in both modes, which hides it from design
+# repair: in top-final-1 it had no buffer tree, and the scan-enable pins of the
+# column nodes were the worst of 11,059 slew misses. Its case is lifted for
+# the repair, so it gets a buffer tree like any other net.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 place_port_buffers
 detailed_placement
 

@@ -119,9 +119,34 @@ $(eval $(call top_stage,scan,$(TOP_BUILD)/pdn.odb))
 $(eval $(call top_stage,place,$(TOP_BUILD)/scan.odb))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb))
 $(eval $(call top_stage,hold,$(TOP_BUILD)/cts.odb,fast))
-$(eval $(call top_stage,groute,$(TOP_BUILD)/hold.odb $(TOP_FLOW)/routing.tcl,slow))
+$(eval $(call top_stage,groute,$(TOP_BUILD)/hold.odb $(TOP_FLOW)/routing.tcl))
 $(eval $(call top_stage,route,$(TOP_BUILD)/groute.odb $(TOP_FLOW)/routing.tcl,slow))
-$(eval $(call top_stage,final,$(TOP_BUILD)/route.odb))
+
+# ECO
+# Hold is repaired on the routed top in a session of the fast corner alone,
+# with extracted parasitics and the views of the partition's final database
+# (ECO_VIEWS, the same as PART_VIEWS unless named). Extraction runs in a
+# session of its own, since it drops the router's patches.
+ECO_VIEWS ?= $(PART_VIEWS)
+
+$(TOP_BUILD)/extract.stamp: $(TOP_BUILD)/route.odb $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/common.tcl FORCE
+	$(call write_stamp,extract)
+
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/extract.stamp
+	$(TOP_ENV) TOP_CORNERS=slow openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/extract.tcl \
+	  > $(TOP_BUILD)/logs/extract.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/extract.log; exit 1; }
+
+$(TOP_BUILD)/eco.stamp: $(TOP_FLOW)/eco.tcl flow/eco_nets.tcl $(TOP_FLOW)/common.tcl $(TOP_FLOW)/routing.tcl constraints/hpe_top.sdc \
+  $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(ECO_VIEWS)/hpe_part_fast.lib FORCE
+	$(call write_stamp,eco fast)
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
+	@echo "hpe_top: eco"
+	@start=$$(date +%s); $(TOP_ENV) PART_VIEWS=$(ECO_VIEWS) TOP_CORNERS=fast openroad -no_init -threads $(TOP_THREADS) \
+	  -exit $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/eco.log; exit 1; }; \
+	  echo "hpe_top: eco took $$(( $$(date +%s) - start )) s"
+
+$(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb))
 
 # REPORTS
 $(TOP_BUILD)/reports/place_slow.rpt: $(TOP_BUILD)/place.odb $(TOP_FLOW)/report.tcl

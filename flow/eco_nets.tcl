@@ -1,0 +1,75 @@
+# NETLIST STATE
+# Every net's pins, and every cell's master and location, so that the nets
+# and cells that a repair touched can be found afterwards.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap term [$net getITerms] {
+      list [[$term getInst] getName] [[$term getMTerm] getName]}]]
+  }
+  return $pins
+}
+
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+# LEGALISATION OF NEW CELLS
+# Unchanged cells are locked while the new and resized ones are legalised, so
+# that only the repaired nets need new wires. Returns how many cells changed.
+proc legalise_changed {old_cells} {
+  set locked {}
+  set changed 0
+  set new_cells [cell_states]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [dict get $new_cells $name]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr changed
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $changed
+}
+
+# WIRES TO ROUTE AGAIN
+# Nets whose pins changed, whose cells were resized or moved, or that are named
+# in extra_nets (a dict of net names) lose their wires. The rest keep theirs.
+# Returns how many nets lost their wires.
+proc destroy_changed_wires {old_pins old_cells extra_nets} {
+  set new_pins [net_pins]
+  set new_cells [cell_states]
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set dirty [expr {[dict exists $extra_nets $name] || ![dict exists $old_pins $name]
+      || [dict get $old_pins $name] ne [dict get $new_pins $name]}]
+    if {!$dirty} {
+      foreach term [$net getITerms] {
+        set inst [[$term getInst] getName]
+        if {![dict exists $old_cells $inst] || [dict get $old_cells $inst] ne [dict get $new_cells $inst]} {
+          set dirty 1
+          break
+        }
+      }
+    }
+    if {$dirty && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
