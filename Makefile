@@ -128,9 +128,10 @@ $(PART)/route.odb: $(PART)/route.stamp
 eco-part: $(PART)/eco.odb
 
 # PART_ECO=0 only takes out the supply shapes at router markers, with no repair and
-# no rerouting. The ECO's detailed route checks the whole block again, and its first
-# round alone took ten minutes.
-PART_ECO ?= 1
+# no rerouting, and is the default. With PART_ECO=1 the ECO's detailed route stopped on
+# part-route-4 with DRT-1231, and its fallback, which routes every signal net again, had
+# 13,535 markers in its fifth round.
+PART_ECO ?= 0
 
 $(PART)/eco.stamp: FORCE $(PART)/route.odb
 	$(call update_stamp,$(PART)/route.odb flow/hpe_part/extract.tcl flow/hpe_part/eco.tcl flow/eco_nets.tcl $(PART_SESSION),$(NUM_CORES) eco $(PART_ECO))

@@ -13,11 +13,12 @@ level (the spine, `hpe_top`) and eight copies of one hardened partition
 ![routed partition, nine SRAMs below the logic](runs/hpe_part_final.png)
 
 **Status: not signed off.** Both levels have been taken through the whole
-flow once, to a GDS, and `signoff` has run on each in `func` and `shift`.
-Both verdicts are SIGNOFF FAIL, with every failing item in `signoff/pending`
-and under "Sign-off results" below. The partition (`part-final-1`) fails
-only on setup (-47.6 ps), a hold miss of 1.7 ps, one slew pin and four M4
-markers. The top (`top-final-1`) was routed without repair after global
+flow to a GDS, and `signoff` has run on each in `func` and `shift`. Both
+verdicts are SIGNOFF FAIL, with every failing item in `signoff/pending` and
+under "Sign-off results" below. The partition's latest run (`part-final-2`)
+fails on setup (-35.4 ps), hold (-5.9 ps), 64 slew pins, 39 router markers
+in its pin band and three shorts, all left because its ECO did not run to
+the end. The top (`top-final-1`) was routed without repair after global
 route and fails on timing, slew and its pin wiring. What is open is listed
 under "Open items".
 
@@ -31,7 +32,7 @@ from a report, a review or a failing test, named in the commit.
 
 | level | die (um) | core (um) | utilization |
 |---|---|---|---|
-| `hpe_part` | 122.364 x 181.710 | 122.364 x 181.170 | 56.2% of the core (cells, taps and SRAMs, `part-groute-4`) |
+| `hpe_part` | 122.364 x 181.710 | 122.364 x 181.170 | 56.4% of the core (cells, taps and SRAMs, `part-groute-5`) |
 | `hpe_top` | 511.164 x 429.300 | spine 511.2 x 63.7 between two rows of four partitions | 85% of the die with the partitions, 23.2% of the spine's own core (`top-hold-2`) |
 
 ## Targets and results
@@ -41,13 +42,13 @@ from a report, a review or a failing test, named in the commit.
 | sustained rate, uniform keys | at least 3.6 rows/cycle | 3.805 | bench `workload`, 53e1fa6 |
 | rate, at most two rows per partition and beat | 4.0 rows/cycle | 4.000 | bench `two_row`, 53e1fa6 |
 | latency, last row in to line out | at most 16 cycles | 14 | bench `latency`, 53e1fa6 |
-| partition utilization | 56% | 53.6% placed, 56.2% at global route | part-place-3, part-groute-4 |
+| partition utilization | 56% | 53.6% placed, 56.4% at global route | part-place-4, part-groute-5 |
 | partition aspect ratio | at most 1.5:1 | 1.48 (122.4 x 181.2 um core) | part-place-3 |
 | top channels between partitions | at most 10 um | 7.236 um | top-place-3 |
-| setup at 1.0 GHz, slow corner | slack >= 0 | partition -47.6 ps at sign-off (-32.7 ps in the flow's own extraction); top -444.6 ps at sign-off, routed without repair | part-final-1, top-final-1 |
-| hold, every corner | slack >= 0 | partition -1.7 ps at sign-off (FF); top -160.9 ps at sign-off (SS) | part-final-1, top-final-1 |
-| SLVT share | at most 32% of cells | 2.9% partition at global route; 0.75% partition, 0.18% top, 0.68% overall placed (`make check-slvt`, part-place-2, top-place-2) | part-groute-4 |
-| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.40% VDD, 0.44% VSS; top 0.52% VDD, 0.51% VSS (sign-off, over the block pins) | part-final-1, top-final-1 |
+| setup at 1.0 GHz, slow corner | slack >= 0 | partition -35.4 ps at sign-off (the same in the flow's own extraction); top -444.6 ps at sign-off, routed without repair | part-final-2, top-final-1 |
+| hold, every corner | slack >= 0 | partition -5.9 ps at sign-off (FF); top -160.9 ps at sign-off (SS) | part-final-2, top-final-1 |
+| SLVT share | at most 32% of cells | 5.1% partition at global route; 0.75% partition, 0.18% top, 0.68% overall placed (`make check-slvt`, part-place-2, top-place-2) | part-groute-5 |
+| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.40% VDD, 0.44% VSS; top 0.52% VDD, 0.51% VSS (sign-off, over the block pins) | part-final-1 (part-final-2 passes too), top-final-1 |
 | no `fakeram_256x128` | none in any netlist, DEF or GDS | none (`make check-withdrawn`) | CI |
 | cells | about 20,000 a partition, 16,000 top | 35,815 a partition, 35,401 top at synthesis and placement | part-place-3, top-place-3 |
 
@@ -64,25 +65,30 @@ Both runs were `signoff run ... -j 8` (top `-j 6`) on the final databases,
 with all groups in `func` and `shift`, and every failing item is in
 `signoff/pending` with its figure.
 
-**hpe_part, run `part-final-1`: SIGNOFF FAIL.** 24 checks pass, and three
-fail:
+**hpe_part, run `part-final-2`: SIGNOFF FAIL.** 24 checks pass, lvs
+fails, and three are open in `signoff/pending`:
 
 | class | item | figure |
 |---|---|---|
-| timing | slack, setup func SS | -47.6 ps, 138 endpoints, TNS -1.715 ns (from `bc_radix` into the intake) |
-| timing | slack, hold func FF and SS, shift FF and SS | -1.7 ps at FF, -0.7 ps at SS (`scan_in[2]` into the flush counters) |
-| timing | electrical, slew func and shift SS | one pin at 339.6 ps against 320 ps |
-| layout | routing, M4 spacing | 4 markers at the left edge of stacked row-buffer macros |
+| timing | slack, setup func SS | -35.4 ps, 450 endpoints, TNS -4.705 ns (from the drain queue's read pointer into the row-buffer write data) |
+| timing | slack, hold func and shift FF | -5.9 ps, 10 endpoints (row-buffer write data into the key macro of bank 2) |
+| timing | electrical, slew at SS, TT and FF in both modes | 64 pins over 320 ps at SS, worst 386.1 ps |
+| layout | routing | 39 router markers in the pin band at the north edge (M2 and M3 end-of-line and spacing, three shorts, one V4 cut spacing) |
+| layout | lvs | three shorts, at the router's shorts |
 
-Passing figures of the same run: setup +51.4 ps at TT and +106.9 ps at FF,
-hold +0.7 ps at TT; clock latency 297 ps and skew 63 ps at SS, port registers
-within 29 ps of the mean, clock slew 54.9 ps at TT; IR drop 0.40% (VDD) and
-0.44% (VSS) against 0.75%; power 28.1 mW at TT on the `workload` run, of which
-25.4 mW is the SRAMs' Liberty power; DRC clean (the deck ran on 50 of the
-die's 247 windows, as the command draws them), LVS clean (the SRAMs as black
-boxes); coverage 100% of lines and branches; mutants 29 of 30 and 19 of 20;
-gate-level simulation of all twelve runs on the synthesised and the final
-netlist; equivalence and RTL match.
+The run is `part-route-4` without the ECO's repair and reroute, which
+stopped with DRT-1231 (`runs/part-route-4.rst`). The 0.96 um gap between
+stacked banks cleared the four M4 markers of `part-final-1`. Passing figures
+of the same run: setup +72.2 ps at TT and +105.9 ps at FF, hold +10.1 ps at
+TT and +17.0 ps at SS; port registers within 34 ps of the mean at SS, clock
+slew 53.2 ps at TT; IR drop 0.40% (VDD and VSS) against 0.75%; power 28.2 mW
+at TT on the `workload` run; DRC clean on the 50 windows the command draws;
+coverage 100% of lines and branches; mutants 29 of 30 and 20 of 20;
+gate-level simulation, equivalence and RTL match.
+
+`part-final-1` (the route of `part-route-3` before the gap) failed on setup
+(-47.6 ps), hold (-1.7 ps), one slew pin and four M4 markers at the stacked
+macros, and passed LVS.
 
 **hpe_top, run `top-final-1`: SIGNOFF FAIL.** The failing classes, each in `signoff/pending`:
 
@@ -191,30 +197,41 @@ stage's flush-issue flag (the flush completion also needs every partition's
 
 ## Open items
 
-- Partition: the ECO stage (timing repair, a buffer at the clock port and
-  reroute of the nets at router markers) repaired setup to +3.2 ps and hold
-  to +4.0 ps with estimated wires, but its detailed route checks the whole
-  block and was stopped after ten minutes in its first round. It needs a
-  bounded number of rounds. The floorplan needs a gap between stacked
-  row-buffer macros (four M4 markers) and pins off the M5 strap positions
-  (ten M3 markers, now cleared by taking out supply shapes in the ECO).
-- Top: design repair after global route takes about 40 minutes and was left
-  out, so slew (11,059 pins) and setup (-444.6 ps) stand as routed. The
-  top's `scan_en` has no buffer tree, as the partition had before
-  `part-place-3`. The M7 pin wires at the stream and AXI pins break Rect
-  Only 1,755 times; the cause has not been traced. Hold at the column nodes
-  (-160.9 ps) comes from timing the top with views of the final partition
-  after balancing it against those of the clock-tree stage: the top must be
-  run again on the final views (`make signoff` does so).
-- Flat timing fails as above. A partition's clock pin now gets one buffer in
-  the ECO so that its two branches share the top's wire, which the ECO of
-  `part-final-1` did not apply.
+- Partition: the ECO (clock-port buffer, slew, setup and hold repair, reroute
+  of the changed nets and the nets at markers) repaired setup to -2.2 ps with
+  estimated wires on `part-route-4`, but its detailed route stopped with
+  DRT-1231 on a pin that the ECO had not touched, and the fallback that
+  routes every signal net had 13,535 markers in its fifth round. The
+  fallback must take out only the wires of the nets at the pins without an
+  access point and try again. Until then `PART_ECO` defaults to 0, and the
+  final database keeps the router's 39 markers, three shorts, 64 slew pins
+  and the setup and hold misses above.
+- Partition: `part-route-4` left 55 markers after 20 rounds, against 15 in
+  `part-route-3`, all in the pin band at the north edge. Setup repair at
+  global route with a margin of 40 ps reached -18.0 ps (TNS -1.19 ns), and
+  OpenROAD's extraction and sign-off then agreed at -35.4 ps.
+- Top: the stage scripts now have one-wire M7 pins, a `scan_en` buffer tree,
+  the partition balance and setup repair on global route parasitics, and a
+  hold ECO on the routed top (`runs/top-route-3.rst`). `top-groute-5` ran
+  the balance, which took the partitions to 23 ps early at SS and 33 ps late
+  at FF, and then stopped in design repair with EST-0104. The fix (the case
+  on `scan_en` lifted before the parasitics are estimated) has not run, and
+  the top was not routed again, so its sign-off figures are still those of
+  `top-final-1`.
+- Top: the DRC deck of `top-final-1` had not finished when that pass was
+  landed, and no top run since has reached sign-off.
+- Flat timing fails as above, on `top-final-1`.
 - Mutants: the top's mutation run catches 29 of 30 and 18 of 20 (as above).
-  The partition's own run left two survivors without a test: an inverted
-  clock at one deferral-entry clock gate, and the reset value of the table's
-  write-back valid flag.
-- `make signoff` has not run in one piece. Its steps ran one by one in this
-  pass, with the partition's ECO skipped (`PART_ECO=0`) and the top's final
-  stage from partition views of the clock-tree stage.
+  The partition's run catches 29 of 30 and 20 of 20. Its survivor, an
+  inverted clock at deferral slot 3's clock gate, makes the slot load half a
+  cycle early while it is still free. Every reader of the slot is masked by
+  its valid bit until the next rising edge, so it differs at the ports only
+  with `scan_en` high during traffic. A formal comparison of the row buffer
+  with and without the change (SymbiYosys, `abc pdr`, `scan_en` held at 0)
+  proved them equal, and the same setup with `scan_en` at 1 found the
+  difference. That script is not in the repository.
+- `make signoff` has not run in one piece. Its steps ran one by one, with the
+  partition's ECO skipped and the top's final stage from partition views of
+  the clock-tree stage.
 - Coverage of the top bench was last measured in CI at 99.3% of lines and
   98.6% of branches; the partition's run measured 100% of both.
