@@ -51,10 +51,11 @@ What failed
 -----------
 
 The repair after global route stopped at once with EST-0104 (inconsistent
-parasitics state), where the case on ``scan_en`` had been lifted inside the
-incremental route. The case is now lifted before the parasitics are
-estimated, which has not been run yet. The top was therefore not routed
-again, and its sign-off figures remain those of ``top-final-1``. The first
+parasitics state). A second run with the case on ``scan_en`` lifted before
+the estimate stopped the same way, so the case is not the cause; the
+balance's own edits (delay buffers taken out by odb, their nets destroyed
+inside an incremental route) are the next suspect. The top was therefore
+not routed again, and its sign-off figures remain those of ``top-final-1``. The first
 attempt at this run also stopped, with GRT-0116, because the incremental
 route of the balance did not allow congestion. The balance now passes
 ``-allow_congestion`` to it, and ``top-groute-5`` ran with that.

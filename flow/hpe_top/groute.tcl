@@ -34,14 +34,11 @@ balance_partitions $partitions -global_routing 18.5 groute
 # here had not ended after 20 minutes, and is now given the time), and only the nets of new and
 # changed cells are routed again. Hold is repaired after routing, in a
 # session that loads the fast corner alone.
-# In top-groute-5 the case on scan_en was lifted inside the incremental route,
-# and repair_design stopped with EST-0104. It is now lifted before the
-# parasitics are estimated.
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 100

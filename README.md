@@ -214,8 +214,8 @@ stage's flush-issue flag (the flush completion also needs every partition's
   the partition balance and setup repair on global route parasitics, and a
   hold ECO on the routed top (`runs/top-route-3.rst`). `top-groute-5` ran
   the balance, which took the partitions to 23 ps early at SS and 33 ps late
-  at FF, and then stopped in design repair with EST-0104. The fix (the case
-  on `scan_en` lifted before the parasitics are estimated) has not run, and
+  at FF, and then stopped in design repair with EST-0104, also with the case
+  on `scan_en` lifted before the estimate. The cause has not been found, and
   the top was not routed again, so its sign-off figures are still those of
   `top-final-1`.
 - Top: the DRC deck of `top-final-1` had not finished when that pass was
