@@ -73,3 +73,45 @@ proc destroy_changed_wires {old_pins old_cells extra_nets} {
   }
   return $destroyed
 }
+
+# DETAILED ROUTE OF AN ECO
+# On a routed database detailed_route can stop with DRT-1231 (a pin without an
+# access point) on a net that the ECO did not touch. Each such pin's cell then
+# loses the wires of all its signal nets and the route is run again, up to
+# attempts times. A stop that names no pin, or that outlasts the attempts, is
+# an error. Returns the number of attempts taken.
+proc route_eco {attempts args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return $attempt
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} {
+      error "route_eco: detailed_route stopped ($message) and named no pin without access"
+    }
+    set destroyed 0
+    foreach {match pin} $pins {
+      set split [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$split - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "route_eco: no cell for pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "route_eco: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, $destroyed nets lose their wires"
+  }
+  error "route_eco: detailed_route still stopped after $attempts attempts"
+}

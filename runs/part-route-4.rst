@@ -76,3 +76,32 @@ Final database
 ``part-final-2`` is ``part-route-4`` with only the supply shapes at the
 markers taken out (``PART_ECO=0``), as ``part-final-1`` was. Its sign-off
 figures are in the run table.
+
+Second ECO
+----------
+
+``part-eco-2`` ran the ECO again on ``part-route-4`` (``PART_ECO=1``, 8
+threads, beside the top on 6), with the narrower fallback: on DRT-1231 the
+cell of each pin without access loses the wires of its signal nets, and the
+route runs again (``route_eco`` in ``flow/eco_nets.tcl``). The repair was the
+same as in the first ECO. The fallback worked as written, but the router did
+not treat the ECO as a small change. Each round took 15 to 16 minutes and
+counted markers like a route from scratch::
+
+    route_eco: attempt 1 stopped on 1 pins without access, 5 nets lose their wires
+
+=================== ========= ========= =========
+round               0         1         2
+=================== ========= ========= =========
+part-route-4        23,878    5,802     4,998
+part-eco-2, first   13,439    6,317     DRT-1231
+part-eco-2, second  19,791    12,961    stopped
+=================== ========= ========= =========
+
+The run was stopped in the second attempt's third round, since ten rounds
+would not have reached the 39 markers of ``part-final-2`` within the time
+left. ``part-final-2`` stays the partition's final database. Why the router
+reworks the whole block for 1,298 changed nets is not known. A timing ECO on
+this block therefore costs as much as a new detailed route, and the fixes
+belong before routing: the setup and slew repair at global route, and a hold
+margin at the tree.

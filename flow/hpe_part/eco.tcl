@@ -132,21 +132,12 @@ if {$eco_enabled && ($timing_repair || [dict size $marker_nets] > 0 || $clock_po
     global_route -end_incremental
     set_thread_count $::env(NUM_CORES)
 
-    # detailed_route on a routed block can stop with DRT-1231 on nets that were not touched.
-    # The fallback keeps the guides and routes every signal net again. The router stops
-    # after 10 rounds: with 64, the first round alone took ten minutes, and the ECO on
-    # part-route-3 was stopped before its route ended.
-    if {[catch {detailed_route \
-            -output_drc [report_file eco_drc.rpt] -droute_end_iter 10 -verbose 1} message]} {
-        puts "eco: detailed_route stopped ($message), routing every signal net again"
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        detailed_route \
-            -output_drc [report_file eco_drc.rpt] -droute_end_iter 10 -verbose 1
-    }
+    # detailed_route on a routed block can stop with DRT-1231 on nets that were not touched
+    # (part-final-2's ECO, on a flop's D pin). route_eco then routes that cell's nets again;
+    # rerouting every signal net instead left 13,535 markers after five rounds. The router
+    # stops after 10 rounds: with 64, the first round alone took ten minutes.
+    set attempts [route_eco 5 -output_drc [report_file eco_drc.rpt] -droute_end_iter 10 -verbose 1]
+    puts "eco: detailed route ended in attempt $attempts"
     check_antennas -report_file [report_file eco_antenna.rpt]
 
     # FILL

@@ -43,9 +43,11 @@ if {$before < $hold_margin} {
 
   # DETAILED ROUTE
   # As in the route stage, M8 stays out. The router stops after 10 rounds,
-  # since each round checks the whole top.
+  # since each round checks the whole top. A pin left without access
+  # (DRT-1231) gets its cell's nets routed again (route_eco).
   set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
+  set attempts [route_eco 5 -output_drc $build/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1]
+  puts "eco: detailed route ended in attempt $attempts"
 
   # FILL
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

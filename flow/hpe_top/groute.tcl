@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-open_stage hold 1
+open_stage balance 1
 set_cell_rules
 set_wire_rc -clock -layer M5
 source $::env(TOP_ROUTING)
@@ -14,19 +14,6 @@ report_tns -max
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/groute_routed.rpt
 report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end >> $build/reports/groute_routed.rpt
 
-# PARTITION BALANCE ON ROUTED WIRES
-# The tree was balanced on placement estimates. In top-final-1 the routed
-# registers then came 160 ps after the partitions' flops (hold -160.9 ps at
-# SS), so the delay chains are set again on the global route's parasitics.
-set block [ord::get_db_block]
-set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-  [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "hpe_part"} continue
-    set inst
-  }]]
-# 18.5 ps is a delay buffer's share at the fast corner, from the tree stage.
-balance_partitions $partitions -global_routing 18.5 groute
-
 # DESIGN AND SETUP REPAIR
 # top-final-1 was routed without repair here and read -444.6 ps at sign-off,
 # on weak drivers of long wires (413 ps of slew on one flop's output). The
@@ -34,9 +21,6 @@ balance_partitions $partitions -global_routing 18.5 groute
 # here had not ended after 20 minutes, and is now given the time), and only the nets of new and
 # changed cells are routed again. Hold is repaired after routing, in a
 # session that loads the fast corner alone.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design

@@ -119,7 +119,8 @@ $(eval $(call top_stage,scan,$(TOP_BUILD)/pdn.odb))
 $(eval $(call top_stage,place,$(TOP_BUILD)/scan.odb))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb))
 $(eval $(call top_stage,hold,$(TOP_BUILD)/cts.odb,fast))
-$(eval $(call top_stage,groute,$(TOP_BUILD)/hold.odb $(TOP_FLOW)/routing.tcl))
+$(eval $(call top_stage,balance,$(TOP_BUILD)/hold.odb $(TOP_FLOW)/routing.tcl))
+$(eval $(call top_stage,groute,$(TOP_BUILD)/balance.odb $(TOP_FLOW)/routing.tcl))
 $(eval $(call top_stage,route,$(TOP_BUILD)/groute.odb $(TOP_FLOW)/routing.tcl,slow))
 
 # ECO
