@@ -34,6 +34,7 @@ part-cts-5     109b372 hpe_part  clock tree    -9.0    -58.8    +6.6   not run  
 part-groute-5  109b372 hpe_part  global route  -18.0   -1,187   +8.0   0          --    56.4% of core   part-route-4.rst
 part-route-4   109b372 hpe_part  detail route  --      --       --     --         55    56.4% of core   part-route-4.rst
 part-final-2   109b372 hpe_part  sign-off      -35.4   -4,705   -5.9   --         39    56.4% of core   part-route-4.rst
+part-eco-2     109b372 hpe_part  ECO, stopped  --      --       --     --         --    56.4% of core   part-route-4.rst
 top-place-1    cf85ed8 hpe_top   placement     -263.1  -72,263  +10.4  96,769     --    37,134 cells    top-trial-placement.rst
 top-place-2    109b372 hpe_top   placement     +0.4    0        +11.7  not run    --    35,791 cells    top-trial-placement.rst
 top-groute-3   109b372 hpe_top   global route  +0.4    0        +11.7  9,794      --    35,824 cells    top-route-clock-1.rst
@@ -44,6 +45,11 @@ top-groute-4   348c30c hpe_top   global route  -358.5  -34,200  --     21       
 top-final-1    348c30c hpe_top   sign-off      -444.6  -58,180  -160.9 21         1,930 40,406 cells    top-route-2.rst
 top-place-4    348c30c hpe_top   placement     -37.2   -45.5    --     not run    --    85% of die      top-route-3.rst
 top-hold-3     348c30c hpe_top   clock tree    -60.1   -1,438   +2.9   not run    --    85% of die      top-route-3.rst
+top-balance-1  348c30c hpe_top   global route  -240.9  -31,084  --     19         --    85% of die      top-route-4.rst
+top-groute-6   348c30c hpe_top   global route  -75.7   -1,214   --     23         --    85% of die      top-route-4.rst
+top-route-4    348c30c hpe_top   detail route  --      --       --     --         888   85% of die      top-route-4.rst
+top-eco-1      348c30c hpe_top   ECO, stopped  --      --       -99.7  --         --    85% of die      top-route-4.rst
+top-final-2    348c30c hpe_top   sign-off      -61.3   -864     -99.7  23         890   85% of die      top-route-4.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 419.6 um
@@ -57,8 +63,13 @@ The ``sign-off`` rows give the figures of ``signoff run`` on the final
 database (setup at SS, hold the worst over all corners, DRC the sign-off
 routing check's count). ``part-final-1`` is the route of ``part-route-3``
 without the ECO's repair and reroute. ``top-final-1`` was routed from
-``top-groute-4`` without repair, and its overflow is that of global route.
+``top-groute-4`` without repair, and its overflow is that of global route. ``top-final-2`` is
+``top-route-4`` without the hold ECO (``top-eco-1`` was stopped), and its
+sign-off ran every group but drc. ``part-eco-2`` was stopped with 12,961
+markers after its second attempt's second round.
 ``part-final-2`` is ``part-route-4`` without the ECO's repair and reroute,
 whose detailed route stopped on DRT-1231. The partition runs from
-``part-place-4`` on and the top runs from ``top-place-4`` on used the stage
-scripts of commit 3774c7c.
+``part-place-4`` to ``part-final-2`` and the top runs ``top-place-4`` and
+``top-hold-3`` used the stage scripts of commit 3774c7c. ``part-eco-2`` and
+the top runs from ``top-balance-1`` on used those of commit 6f43469, and
+``top-final-2`` the ``TOP_ECO`` switch committed with its record.

@@ -21,7 +21,16 @@ set hold_margin 10
 set changed 0
 set rerouted 0
 set markers 0
-if {$before < $hold_margin} {
+
+# In top-eco-1 the hold repair inserted only 28 buffers at 4,881 failing
+# endpoints (RSZ-0064), and the router then reworked the whole top (17,154
+# markers in its first round), so the stage saves the routed top as it is
+# unless TOP_ECO is 1.
+set eco_enabled [expr {$::env(TOP_ECO) ne "0"}]
+if {!$eco_enabled} {
+  puts "eco: TOP_ECO=0, no hold repair or rerouting"
+}
+if {$eco_enabled && $before < $hold_margin} {
   set old_pins [net_pins]
   set old_cells [cell_states]
   remove_fillers
@@ -61,4 +70,10 @@ if {$before < $hold_margin} {
 save_stage eco
 set after [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
 puts [format "eco: hold after repair %.1f ps (estimated for new wires)" $after]
-puts "eco: $changed cells new or changed, $rerouted nets routed again, $markers router violations"
+if {$eco_enabled} {
+  puts "eco: $changed cells new or changed, $rerouted nets routed again, $markers router violations"
+} else {
+  set stream [open $build/reports/route_drc.rpt]
+  puts "eco: route kept with [regexp -all -line {^violation type} [read $stream]] router violations"
+  close $stream
+}

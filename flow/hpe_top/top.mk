@@ -129,6 +129,7 @@ $(eval $(call top_stage,route,$(TOP_BUILD)/groute.odb $(TOP_FLOW)/routing.tcl,sl
 # (ECO_VIEWS, the same as PART_VIEWS unless named). Extraction runs in a
 # session of its own, since it drops the router's patches.
 ECO_VIEWS ?= $(PART_VIEWS)
+TOP_ECO ?= 0
 
 $(TOP_BUILD)/extract.stamp: $(TOP_BUILD)/route.odb $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/common.tcl FORCE
 	$(call write_stamp,extract)
@@ -139,11 +140,11 @@ $(TOP_BUILD)/route.spef: $(TOP_BUILD)/extract.stamp
 
 $(TOP_BUILD)/eco.stamp: $(TOP_FLOW)/eco.tcl flow/eco_nets.tcl $(TOP_FLOW)/common.tcl $(TOP_FLOW)/routing.tcl constraints/hpe_top.sdc \
   $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(ECO_VIEWS)/hpe_part_fast.lib FORCE
-	$(call write_stamp,eco fast)
+	$(call write_stamp,eco fast $(TOP_ECO))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 	@echo "hpe_top: eco"
-	@start=$$(date +%s); $(TOP_ENV) PART_VIEWS=$(ECO_VIEWS) TOP_CORNERS=fast openroad -no_init -threads $(TOP_THREADS) \
+	@start=$$(date +%s); $(TOP_ENV) PART_VIEWS=$(ECO_VIEWS) TOP_ECO=$(TOP_ECO) TOP_CORNERS=fast openroad -no_init -threads $(TOP_THREADS) \
 	  -exit $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/eco.log; exit 1; }; \
 	  echo "hpe_top: eco took $$(( $$(date +%s) - start )) s"
 

@@ -17,10 +17,10 @@ flow to a GDS, and `signoff` has run on each in `func` and `shift`. Both
 verdicts are SIGNOFF FAIL, with every failing item in `signoff/pending` and
 under "Sign-off results" below. The partition's latest run (`part-final-2`)
 fails on setup (-35.4 ps), hold (-5.9 ps), 64 slew pins, 39 router markers
-in its pin band and three shorts, all left because its ECO did not run to
-the end. The top (`top-final-1`) was routed without repair after global
-route and fails on timing, slew and its pin wiring. What is open is listed
-under "Open items".
+in its pin band and three shorts. The top's latest run (`top-final-2`) fails
+on setup (-61.3 ps), hold (-99.7 ps), 492 slew pins, port-register skew and
+888 router markers with 49 shorts at its pins, and its DRC deck has not run
+to the end. What is open is listed under "Open items".
 
 ## RTL freeze
 
@@ -45,10 +45,10 @@ from a report, a review or a failing test, named in the commit.
 | partition utilization | 56% | 53.6% placed, 56.4% at global route | part-place-4, part-groute-5 |
 | partition aspect ratio | at most 1.5:1 | 1.48 (122.4 x 181.2 um core) | part-place-3 |
 | top channels between partitions | at most 10 um | 7.236 um | top-place-3 |
-| setup at 1.0 GHz, slow corner | slack >= 0 | partition -35.4 ps at sign-off (the same in the flow's own extraction); top -444.6 ps at sign-off, routed without repair | part-final-2, top-final-1 |
-| hold, every corner | slack >= 0 | partition -5.9 ps at sign-off (FF); top -160.9 ps at sign-off (SS) | part-final-2, top-final-1 |
+| setup at 1.0 GHz, slow corner | slack >= 0 | partition -35.4 ps at sign-off (the same in the flow's own extraction); top -61.3 ps at sign-off (38 endpoints) | part-final-2, top-final-2 |
+| hold, every corner | slack >= 0 | partition -5.9 ps at sign-off (FF); top -99.7 ps at sign-off (FF) | part-final-2, top-final-2 |
 | SLVT share | at most 32% of cells | 5.1% partition at global route; 0.75% partition, 0.18% top, 0.68% overall placed (`make check-slvt`, part-place-2, top-place-2) | part-groute-5 |
-| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.40% VDD, 0.44% VSS; top 0.52% VDD, 0.51% VSS (sign-off, over the block pins) | part-final-1 (part-final-2 passes too), top-final-1 |
+| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.40% VDD and VSS; top 0.53% (sign-off, over the block pins) | part-final-2, top-final-2 |
 | no `fakeram_256x128` | none in any netlist, DEF or GDS | none (`make check-withdrawn`) | CI |
 | cells | about 20,000 a partition, 16,000 top | 35,815 a partition, 35,401 top at synthesis and placement | part-place-3, top-place-3 |
 
@@ -61,8 +61,8 @@ cycle.
 
 ## Sign-off results
 
-Both runs were `signoff run ... -j 8` (top `-j 6`) on the final databases,
-with all groups in `func` and `shift`, and every failing item is in
+Both runs were `signoff run` on the final databases in `func` and `shift`,
+the partition's with all groups at `-j 8`, and every failing item is in
 `signoff/pending` with its figure.
 
 **hpe_part, run `part-final-2`: SIGNOFF FAIL.** 24 checks pass, lvs
@@ -90,33 +90,31 @@ gate-level simulation, equivalence and RTL match.
 (-47.6 ps), hold (-1.7 ps), one slew pin and four M4 markers at the stacked
 macros, and passed LVS.
 
-**hpe_top, run `top-final-1`: SIGNOFF FAIL.** The failing classes, each in `signoff/pending`:
+**hpe_top, run `top-final-2`: SIGNOFF FAIL.** The run was `signoff run
+signoff/hpe_top.toml -j 14` with every group except drc (`--only`), because
+the drc group alone had not finished in two hours at the last attempt. 21
+checks pass. The failing classes, each in `signoff/pending`:
 
 | class | item | figure |
 |---|---|---|
-| timing | slack, setup func SS / TT | -444.6 ps, 906 endpoints, TNS -58.2 ns / -82.3 ps, 13 endpoints |
-| timing | slack, hold at SS, TT and FF in both modes | -160.9 ps at SS, -102.2 ps at FF (partition `ln_data` into the column nodes) |
-| timing | electrical | 11,059 pins over the 320 ps slew limit at SS (worst the top's `scan_en` pins), 2 over capacitance |
-| timing | clocks | up to 104 AXI port registers more than 50 ps from the mean (worst 76.8 ps), 77 clock pins over 60 ps slew at TT |
-| layout | routing | 1,930 router markers, 1,755 of them M7 Rect Only at the stream and AXI pins |
-| layout | lvs | two shorts at the north pins |
-| layout | macros | the partition LEF was written again from `part-final-1` after the top was routed with that of `part-cts-3` |
+| timing | slack, setup func SS | -61.3 ps, 38 endpoints, TNS -0.864 ns (`m_axi_awready` into the AXI stage's lane select), output setup -21.2 ps at `m_axi_wstrb[15]` |
+| timing | slack, hold at SS, TT and FF in both modes | -99.2 ps at SS, -96.0 ps at TT, -99.7 ps at FF (1,945 endpoints), top scan and data paths with up to 141 ps of skew in the routed register tree |
+| timing | electrical | 492 pins over the 320 ps slew limit at SS (worst the partitions' constant `part_id` inputs, 2.48 ns), 68 at TT, 52 at FF |
+| timing | clocks | 346 of 1,692 port registers more than 50 ps from the mean at SS (worst 87.0 ps), 86 clock pins over 60 ps slew at TT (worst 237.3 ps) |
+| layout | routing | 888 router markers at the pins, 844 of them at the north edge (V6 cut spacing, M6 end-of-line, spacing and shorts) |
+| layout | lvs | 49 shorts at the same pins |
 | project | levels | the partition's own run is FAIL |
 
-The top was routed without any repair after global route (that repair
-needed about 40 minutes and was left out of this pass), and its tree was
-balanced against partition views of the clock-tree stage, while sign-off
-timed it with the views of `part-final-1`. Passing in the same run: lock,
-size, design, equivalence, RTL match, bench, coverage, mutants, gate-level
-simulation, placement, grid, parasitics, corners, power, IR drop (0.52% VDD,
-0.51% VSS against 2.25%), SDC, constraints and exceptions. Structure and
-crossings failed in that run on unlisted constant AXI address bits, unread
-APB inputs and 87 unlisted crossings; the entries now in
-`signoff/hpe_top.toml` make both pass (`--only structure,crossings` on the
-same database). The top's DRC deck had finished 213 of its 448 windows
-after 40 minutes when this pass was landed, so drc, levels, goals and record
-of the top have no result from this run. The levels row in the table above
-follows from the partition's FAIL.
+The top was routed after the partition balance and setup and slew repair on
+global route parasitics, which took setup from -444.6 ps (`top-final-1`) to
+-61.3 ps and the slew misses from 11,059 to 492 (`runs/top-route-4.rst`).
+Its hold ECO inserted only 28 buffers and was stopped, so hold is that of
+the route. Passing in the same run: lock, size, structure, equivalence,
+crossings, bench, design, coverage, gate-level simulation, RTL match,
+placement, grid, parasitics, corners, macros, power (233.7 mW at TT), IR
+drop (0.53% against 2.25%), mutants, SDC, constraints, exceptions and goals.
+
+![routed top, eight partitions around the spine](runs/hpe_top_final.png)
 
 **Flat timing** (`make check-flat` on both runs' netlists and SPEF):
 it fails. At SS in func, setup is -444.6 ps
@@ -151,7 +149,7 @@ runs again when the content of its inputs changes.
 | `make cts-part`, `groute-part`, `route-part` | the partition's clock tree, global route and detailed route |
 | `make eco-part`, `final-part` | extraction, ECO (`PART_ECO=0` skips its repair and rerouting), final database, SPEF, GDS and picture |
 | `make views-part` | the partition's LEF abstract, Liberty (slow, typical, fast, one corner per run) and netlist for the top |
-| `make place-top`, `cts-top`, `route-top`, `final-top` | `hpe_top` through placement, clock tree and hold, global and detailed route, final database and GDS |
+| `make place-top`, `cts-top`, `route-top`, `final-top` | `hpe_top` through placement, clock tree and hold, partition balance, global route with repair, detailed route, extraction, hold ECO (`TOP_ECO=0`, the default, keeps the route), final database and GDS |
 | `make check-floorplan-part` | the partition against the floorplan and scan targets (utilization window 52 to 60%, aspect at most 1.5) |
 | `make check-scan-part`, `check-scan-top` | a scan shift simulation through every chain of each level |
 | `make check-xprop` | a four-state Icarus run in which no control output is unknown after reset |
@@ -197,30 +195,35 @@ stage's flush-issue flag (the flush completion also needs every partition's
 
 ## Open items
 
-- Partition: the ECO (clock-port buffer, slew, setup and hold repair, reroute
-  of the changed nets and the nets at markers) repaired setup to -2.2 ps with
-  estimated wires on `part-route-4`, but its detailed route stopped with
-  DRT-1231 on a pin that the ECO had not touched, and the fallback that
-  routes every signal net had 13,535 markers in its fifth round. The
-  fallback must take out only the wires of the nets at the pins without an
-  access point and try again. Until then `PART_ECO` defaults to 0, and the
-  final database keeps the router's 39 markers, three shorts, 64 slew pins
-  and the setup and hold misses above.
-- Partition: `part-route-4` left 55 markers after 20 rounds, against 15 in
-  `part-route-3`, all in the pin band at the north edge. Setup repair at
-  global route with a margin of 40 ps reached -18.0 ps (TNS -1.19 ns), and
-  OpenROAD's extraction and sign-off then agreed at -35.4 ps.
-- Top: the stage scripts now have one-wire M7 pins, a `scan_en` buffer tree,
-  the partition balance and setup repair on global route parasitics, and a
-  hold ECO on the routed top (`runs/top-route-3.rst`). `top-groute-5` ran
-  the balance, which took the partitions to 23 ps early at SS and 33 ps late
-  at FF, and then stopped in design repair with EST-0104, also with the case
-  on `scan_en` lifted before the estimate. The cause has not been found, and
-  the top was not routed again, so its sign-off figures are still those of
-  `top-final-1`.
-- Top: the DRC deck of `top-final-1` had not finished when that pass was
-  landed, and no top run since has reached sign-off.
-- Flat timing fails as above, on `top-final-1`.
+- Top pins: neighbouring AXI and stream pins sit on neighbouring M7 tracks,
+  and the router drops each to M6 at the same height at the die edge, which
+  gave 888 markers and 49 shorts in `top-route-4`. The floorplan must give
+  the pins two M7 pitches (the AXI bus fits in the die's width) or staggered
+  drop points, and every top stage must then run again.
+- Top hold: the routed register tree has up to 141 ps of skew at FF between
+  neighbouring scan flops, where the tree stage had met hold on placement
+  estimates, and the hold ECO (`repair_timing -hold`) inserted only 28
+  buffers at 4,881 failing endpoints (RSZ-0064). Its cause is not known.
+  Hold needs repair on global route parasitics ahead of detailed routing.
+- Top setup: the partitions' scan chains pass through the top to the scan
+  ports without a flop, and at global route the path from a partition's
+  scan output to its port missed the 300 ps port budget by 75.7 ps. A top
+  flop at the end of each partition chain is the fix.
+- Top: the partitions' `part_id` inputs are driven by constants far from the
+  pins (2.48 ns of slew at SS), and 346 port registers lie more than 50 ps
+  from the mean clock arrival.
+- ECOs: on both levels the detailed route of an ECO reworks the whole block
+  (`part-eco-2`, `top-eco-1`, each over 10,000 markers after its first
+  round), so an ECO costs a new detailed route. `route_eco` handles DRT-1231
+  by routing again the nets of the cells whose pins lost access. Both
+  `PART_ECO` and `TOP_ECO` default to 0.
+- Partition: `part-final-2` keeps the router's 39 markers, three shorts, 64
+  slew pins and the setup and hold misses above. Setup repair at global route
+  with a margin of 40 ps reached -18.0 ps (TNS -1.19 ns), and OpenROAD's
+  extraction and sign-off then agreed at -35.4 ps.
+- Top DRC: the DRC deck has never finished on the top (213 of 448 windows
+  after 40 minutes on `top-final-1`), and it was left out of the run on
+  `top-final-2`.
 - Mutants: the top's mutation run catches 29 of 30 and 18 of 20 (as above).
   The partition's run catches 29 of 30 and 20 of 20. Its survivor, an
   inverted clock at deferral slot 3's clock gate, makes the slot load half a
@@ -230,8 +233,9 @@ stage's flush-issue flag (the flush completion also needs every partition's
   with and without the change (SymbiYosys, `abc pdr`, `scan_en` held at 0)
   proved them equal, and the same setup with `scan_en` at 1 found the
   difference. That script is not in the repository.
-- `make signoff` has not run in one piece. Its steps ran one by one, with the
-  partition's ECO skipped and the top's final stage from partition views of
-  the clock-tree stage.
+- `make signoff` has not run in one piece. Its steps ran one by one: the
+  partition with `PART_ECO=0`, the top's stages up to the route with
+  partition views of `part-final-1` (the same abstract as `part-final-2`),
+  and the top's sign-off without drc.
 - Coverage of the top bench was last measured in CI at 99.3% of lines and
   98.6% of branches; the partition's run measured 100% of both.
