@@ -24,3 +24,29 @@ hpe_part,setup_slack_ns,-0.047644
 hpe_part,synth_cells,35806
 hpe_part,timed_endpoints,33348
 hpe_part,wire_length_um,431734
+hpe_top,bench_apb_transfer_pclk,5
+hpe_top,bench_cycles,165127
+hpe_top,bench_latency_cycles,14
+hpe_top,bench_latency_min_cycles,13
+hpe_top,bench_rate_in_step,3.395
+hpe_top,bench_rate_pairs,4
+hpe_top,bench_rate_start,4
+hpe_top,bench_rate_two_row,4
+hpe_top,bench_rate_uniform,3.805
+hpe_top,bench_region_wait_beats_in,15
+hpe_top,bench_region_wait_lines_out,5
+hpe_top,bench_tbl_access_idle_ns,60
+hpe_top,bench_tbl_access_ns,60
+hpe_top,cell_area_um2,7842.42
+hpe_top,core_area_um2,219443
+hpe_top,die_area_um2,219443
+hpe_top,excepted_endpoints,348
+hpe_top,exceptions,7
+hpe_top,hold_slack_ns,-0.099731
+hpe_top,max_delays_ns,11.5
+hpe_top,period_ns,1
+hpe_top,power_mw,233.703
+hpe_top,setup_slack_ns,-0.061333
+hpe_top,synth_cells,29403
+hpe_top,timed_endpoints,46432
+hpe_top,wire_length_um,1.48109e+06

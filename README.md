@@ -47,7 +47,7 @@ from a report, a review or a failing test, named in the commit.
 | top channels between partitions | at most 10 um | 7.236 um | top-place-3 |
 | setup at 1.0 GHz, slow corner | slack >= 0 | partition -35.4 ps at sign-off (the same in the flow's own extraction); top -61.3 ps at sign-off (38 endpoints) | part-final-2, top-final-2 |
 | hold, every corner | slack >= 0 | partition -5.9 ps at sign-off (FF); top -99.7 ps at sign-off (FF) | part-final-2, top-final-2 |
-| SLVT share | at most 32% of cells | 5.1% partition at global route; 0.75% partition, 0.18% top, 0.68% overall placed (`make check-slvt`, part-place-2, top-place-2) | part-groute-5 |
+| SLVT share | at most 32% of cells | 5.06% partition, 0.96% top, 4.59% overall (`make check-slvt` on the final databases) | part-final-2, top-final-2 |
 | static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.40% VDD and VSS; top 0.53% (sign-off, over the block pins) | part-final-2, top-final-2 |
 | no `fakeram_256x128` | none in any netlist, DEF or GDS | none (`make check-withdrawn`) | CI |
 | cells | about 20,000 a partition, 16,000 top | 35,815 a partition, 35,401 top at synthesis and placement | part-place-3, top-place-3 |
