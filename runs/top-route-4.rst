@@ -76,8 +76,20 @@ Sign-off
 --------
 
 ``signoff run`` on ``top-final-2`` with every group except drc (-j 14):
-SIGNOFF FAIL, 21 checks pass. The drc group was left out, since it alone
-took more than two hours at the last attempt.
+SIGNOFF FAIL, 21 checks pass. A second run with ``--record`` gave the same
+figures. The drc group ran on its own (-j 8) and finished its 448 windows in
+45 minutes::
+
+    fail rule/M4.W.3: 200 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (0.00, 206.56) in hpe_top, ...
+    fail rule/M5.W.3: 2 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (255.56, 0.40) in hpe_top, ...
+    fail rule/M6.S.2: 54 of 'Min. horizontal spacing between M6 : 40nm' at (165.69, 429.26) in hpe_top, ...
+    fail rule/V6.S.1-2-3: 53 of 'Min. spacing between V6 : 45nm' at (157.30, 429.26) in hpe_top, ...
+
+The west pins (M4) and ``clk`` and ``rst_n`` (M5) were 0.048 um wide, twice
+the minimum width, which the deck's width table rejects. The floorplan now
+draws them 0.024 um wide. A floorplan database was written with the change
+to confirm the pin shapes, and the top has not been routed with it. The M6
+and V6 markers are the router's at the north pins.
 
 ================================ ============== ==============
 figure                           top-final-1    top-final-2
@@ -104,3 +116,16 @@ whose constant drivers stand far from the pins. The worst setup path runs
 from ``m_axi_awready`` into ``u_axi_write.w_lane_select_q[0]``. The macros
 check passes now that the top was routed with the abstract that sign-off
 reads.
+
+Flat timing and own checks
+--------------------------
+
+``make check-flat`` on ``part-final-2`` and ``top-final-2`` fails on hold at
+every corner. At SS in func, setup is -74.7 ps flat against -61.3 ps for the
+top alone, with the worst inside ``u_part4`` (-35.4 ps alone), and hold
+-109.5 ps against -99.2 ps. Hold inside the partitions is +8.4 ps at SS,
+-5.5 ps at TT and -12.6 ps at FF, against +17.0, +10.1 and -5.9 ps alone.
+The clock reaches the 69,680 registers between 568.7 and 752.5 ps at SS,
+and each partition's tree sits 300 to 342 ps behind its clock pin. The
+scan shift through the top's 64 chains, the SLVT share (5.06% partition,
+0.96% top, 4.59% overall) and the channel check pass.

@@ -189,9 +189,12 @@ foreach x [free_m7_tracks $middle_left $middle_right] {
 place_row $stream_ports $south_tracks south M7
 place_row $axi_ports [free_m7_tracks $middle_left $middle_right] north M7
 
+# M4 and M5 pins are one wire wide (0.024 um). The deck's width table
+# (M4.W.3, M5.W.3) rejects 0.048 um, which the DRC of top-final-2 marked at
+# every west pin and at clk.
 set centre_track [expr {round(($centre - 0.012) / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name clk -layer M5 -location [list $centre_track 0] -pin_size {0.048 0.4} -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre_track + 1.92}] 0] -pin_size {0.048 0.4} -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list $centre_track 0] -pin_size {0.024 0.4} -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre_track + 1.92}] 0] -pin_size {0.024 0.4} -force_to_die_boundary
 
 # APB, interrupt and scan pins line the west end of the spine on M4, clocks
 # and resets nearest the middle of the spine.
@@ -209,7 +212,7 @@ set index 0
 foreach port $west_ports {
   set y [expr {$core_bottom + ($index + 0.5) * $west_pitch}]
   set y [expr {round(($y - 0.012) / 0.048) * 0.048 + 0.012}]
-  place_pin -pin_name $port -layer M4 -location [list 0 $y] -pin_size {0.4 0.048} -force_to_die_boundary
+  place_pin -pin_name $port -layer M4 -location [list 0 $y] -pin_size {0.4 0.024} -force_to_die_boundary
   incr index
 }
 

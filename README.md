@@ -19,8 +19,7 @@ under "Sign-off results" below. The partition's latest run (`part-final-2`)
 fails on setup (-35.4 ps), hold (-5.9 ps), 64 slew pins, 39 router markers
 in its pin band and three shorts. The top's latest run (`top-final-2`) fails
 on setup (-61.3 ps), hold (-99.7 ps), 492 slew pins, port-register skew and
-888 router markers with 49 shorts at its pins, and its DRC deck has not run
-to the end. What is open is listed under "Open items".
+888 router markers with 49 shorts at its pins, and DRC at its pins. What is open is listed under "Open items".
 
 ## RTL freeze
 
@@ -91,9 +90,9 @@ gate-level simulation, equivalence and RTL match.
 macros, and passed LVS.
 
 **hpe_top, run `top-final-2`: SIGNOFF FAIL.** The run was `signoff run
-signoff/hpe_top.toml -j 14` with every group except drc (`--only`), because
-the drc group alone had not finished in two hours at the last attempt. 21
-checks pass. The failing classes, each in `signoff/pending`:
+signoff/hpe_top.toml -j 14` with every group except drc (`--only`), and the
+drc group ran on its own at `-j 8` (45 minutes). 21 checks pass. The failing
+classes, each in `signoff/pending`:
 
 | class | item | figure |
 |---|---|---|
@@ -103,6 +102,7 @@ checks pass. The failing classes, each in `signoff/pending`:
 | timing | clocks | 346 of 1,692 port registers more than 50 ps from the mean at SS (worst 87.0 ps), 86 clock pins over 60 ps slew at TT (worst 237.3 ps) |
 | layout | routing | 888 router markers at the pins, 844 of them at the north edge (V6 cut spacing, M6 end-of-line, spacing and shorts) |
 | layout | lvs | 49 shorts at the same pins |
+| layout | drc, 448 of 2,236 windows | M4.W.3 (200) and M5.W.3 (2) at the west pins and `clk`, drawn 0.048 um wide; M6.S.2 (54) and V6.S.1-2-3 (53) at the north AXI pins |
 | project | levels | the partition's own run is FAIL |
 
 The top was routed after the partition balance and setup and slew repair on
@@ -116,19 +116,24 @@ drop (0.53% against 2.25%), mutants, SDC, constraints, exceptions and goals.
 
 ![routed top, eight partitions around the spine](runs/hpe_top_final.png)
 
-**Flat timing** (`make check-flat` on both runs' netlists and SPEF):
-it fails. At SS in func, setup is -444.6 ps
-and hold -175.2 ps over the whole hierarchy, against -444.6 ps and -160.9 ps
-for the top alone. Hold inside the partitions is +21.3 ps flat (SS) against
--0.7 ps alone, and -0.3 ps at FF. Setup inside `u_part0` and `u_part4` reads
-about 205 ps worse flat than alone, because the top drives their input ports
-later than the 550 ps budget. Over all 69,680 registers and 72 SRAM clock
-pins, the clock arrives between 568.6 and 832.6 ps at SS (mean 630.8, skew
-264.0 ps), and each partition's tree sits 232 to 260 ps behind its clock
-pin. At TT setup is -82.3 ps and hold -137.2 ps, and at FF setup +31.9 ps
-and hold -107.4 ps. Shift mode meets setup at every corner and has the same
-hold misses. The full table is in `build/flat/run/summary.txt`; the check
-took about 37 minutes on 4 threads.
+The project's own checks on `top-final-2` pass: the scan shift through all
+64 chains of the top (69,760 flops with the partitions), SLVT share and
+channel widths.
+
+**Flat timing** (`make check-flat` on the netlists and SPEF of
+`part-final-2` and `top-final-2`): it fails. At SS in func, setup is
+-74.7 ps and hold -109.5 ps over the whole hierarchy, against -61.3 ps and
+-99.2 ps for the top alone. The worst setup is inside `u_part4` (-74.7 ps
+flat against -35.4 ps alone), because the top drives the partitions' input
+ports later than their budget. Hold inside the partitions is +8.4 ps flat at
+SS, -5.5 ps at TT and -12.6 ps at FF, against +17.0, +10.1 and -5.9 ps
+alone. Over all 69,680 registers and 72 SRAM clock pins the clock arrives
+between 568.7 and 752.5 ps at SS (mean 630.6 ps, skew 183.8 ps), the top's
+own registers spread over 158.7 ps, and each partition's tree sits 300 to
+342 ps behind its clock pin. At TT setup is +38.1 ps and hold -96.0 ps, and
+at FF setup +99.1 ps and hold -99.7 ps. Shift mode meets setup at every
+corner and has the same hold misses. The full table is in
+`build/flat/run/summary.txt`; the check took 38 minutes beside other runs.
 
 ## Tools
 
@@ -221,9 +226,10 @@ stage's flush-issue flag (the flush completion also needs every partition's
   slew pins and the setup and hold misses above. Setup repair at global route
   with a margin of 40 ps reached -18.0 ps (TNS -1.19 ns), and OpenROAD's
   extraction and sign-off then agreed at -35.4 ps.
-- Top DRC: the DRC deck has never finished on the top (213 of 448 windows
-  after 40 minutes on `top-final-1`), and it was left out of the run on
-  `top-final-2`.
+- Top DRC: the M4 and M5 pins were 0.048 um wide, an even multiple of the
+  minimum width, which the deck's width table rejects. The floorplan now
+  draws them one wire wide (0.024 um). This was checked on a new floorplan
+  database only, and the top has not been routed with it.
 - Mutants: the top's mutation run catches 29 of 30 and 18 of 20 (as above).
   The partition's run catches 29 of 30 and 20 of 20. Its survivor, an
   inverted clock at deferral slot 3's clock gate, makes the slot load half a
@@ -236,6 +242,6 @@ stage's flush-issue flag (the flush completion also needs every partition's
 - `make signoff` has not run in one piece. Its steps ran one by one: the
   partition with `PART_ECO=0`, the top's stages up to the route with
   partition views of `part-final-1` (the same abstract as `part-final-2`),
-  and the top's sign-off without drc.
+  and the top's sign-off in two runs, drc on its own.
 - Coverage of the top bench was last measured in CI at 99.3% of lines and
   98.6% of branches; the partition's run measured 100% of both.
