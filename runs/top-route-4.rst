@@ -67,7 +67,16 @@ launch clock. Of the 402 worst endpoints, 320 are D pins and 82 SI pins, and
 none is a partition pin. The tree stage had met hold at +2.9 ps on
 placement estimates, so the skew came with the routed clock wires.
 
-``repair_timing -hold`` inserted only 28 buffers and ended with RSZ-0064.
+``repair_timing -hold`` ended with RSZ-0064 and a closing line of
+``Inserted 28 hold buffers``, but the ECO counted 5,276 new cells, and the
+Buffers column of the repair's table runs up to about 120 and starts again
+from 0, so the closing count is not the total. The same repair in a probe
+session on the routed top (same margin and cells, ``-verbose``) took hold
+from -99.7 to -18.9 ps (TNS -44.0 ps, area +0.2%) on the estimated wires of
+the new buffers::
+
+    final |       0 |      28 |            0 |    +0.2% | -18.878 | -43.990 | u_axi_write.entry1_q[11]$_DFF_P_/SI
+
 The reroute then reworked the whole top, with 17,154 markers at 90% of its
 first round, so ``top-eco-1`` was stopped. ``TOP_ECO`` now defaults to 0, and
 ``top-final-2`` is ``top-route-4`` as routed.

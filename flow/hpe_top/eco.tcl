@@ -22,10 +22,10 @@ set changed 0
 set rerouted 0
 set markers 0
 
-# In top-eco-1 the hold repair inserted only 28 buffers at 4,881 failing
-# endpoints (RSZ-0064), and the router then reworked the whole top (17,154
-# markers in its first round), so the stage saves the routed top as it is
-# unless TOP_ECO is 1.
+# In top-eco-1 the hold repair added 5,276 cells and left -18.9 ps, but the
+# router then reworked the whole top (17,154 markers in its first round), so
+# the stage saves the routed top as it is unless TOP_ECO is 1. Its closing
+# RSZ-0032 line counted only 28 buffers, as its table's count wraps.
 set eco_enabled [expr {$::env(TOP_ECO) ne "0"}]
 if {!$eco_enabled} {
   puts "eco: TOP_ECO=0, no hold repair or rerouting"

@@ -108,8 +108,9 @@ classes, each in `signoff/pending`:
 The top was routed after the partition balance and setup and slew repair on
 global route parasitics, which took setup from -444.6 ps (`top-final-1`) to
 -61.3 ps and the slew misses from 11,059 to 492 (`runs/top-route-4.rst`).
-Its hold ECO inserted only 28 buffers and was stopped, so hold is that of
-the route. Passing in the same run: lock, size, structure, equivalence,
+Its hold ECO repaired hold to -18.9 ps on estimated wires with 5,276 new
+cells, but its reroute reworked the whole top and was stopped, so hold is
+that of the route. Passing in the same run: lock, size, structure, equivalence,
 crossings, bench, design, coverage, gate-level simulation, RTL match,
 placement, grid, parasitics, corners, macros, power (233.7 mW at TT), IR
 drop (0.53% against 2.25%), mutants, SDC, constraints, exceptions and goals.
@@ -207,9 +208,9 @@ stage's flush-issue flag (the flush completion also needs every partition's
   drop points, and every top stage must then run again.
 - Top hold: the routed register tree has up to 141 ps of skew at FF between
   neighbouring scan flops, where the tree stage had met hold on placement
-  estimates, and the hold ECO (`repair_timing -hold`) inserted only 28
-  buffers at 4,881 failing endpoints (RSZ-0064). Its cause is not known.
-  Hold needs repair on global route parasitics ahead of detailed routing.
+  estimates. The hold ECO repaired it to -18.9 ps on estimated wires
+  (5,276 new cells), but its reroute reworked the whole top. Hold needs
+  repair on global route parasitics ahead of detailed routing.
 - Top setup: the partitions' scan chains pass through the top to the scan
   ports without a flop, and at global route the path from a partition's
   scan output to its port missed the 300 ps port budget by 75.7 ps. A top
