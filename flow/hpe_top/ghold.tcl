@@ -65,6 +65,28 @@ read_spef [lindex [glob $build/ghold*.spef] 0]
 # only when the design's worst setup slack gets worse, which the scaled
 # estimate (-708.4 ps, the partition views' clock to output scaled too)
 # already sets elsewhere.
+#
+# The nets of the slow corner's near-critical paths, which the global route
+# stage wrote, are therefore set dont_touch during the repair: the repair
+# puts no delay cell on a driver whose net is dont_touch, and it repairs a
+# hold miss on the path's other nets. A hold miss whose path is all on such
+# nets stays, and the stage reports it.
+set stream [open $build/groute_setup_nets.txt]
+set setup_nets {}
+foreach line [split [read $stream] "\n"] {
+  if {$line eq "" || [string match "#*" $line]} continue
+  set net [get_nets -quiet $line]
+  if {[llength $net] != 1} {
+    error "ghold: setup net $line of the global route stage not found"
+  }
+  lappend setup_nets $net
+}
+close $stream
+if {[llength $setup_nets] > 0} {
+  set_dont_touch $setup_nets
+}
+puts "ghold: [llength $setup_nets] nets of near-critical setup paths at SS kept from the repair"
+
 global_route -start_incremental
 set old_cells [cell_states]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
@@ -73,6 +95,9 @@ set_timing_derate -late -data -net_delay 1.89
 puts [format "ghold: setup with scaled late data delays %.1f ps" [sta::time_sta_ui [sta::worst_slack_scene $fast max]]]
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20
 puts [format "ghold: setup with scaled late data delays after repair %.1f ps" [sta::time_sta_ui [sta::worst_slack_scene $fast max]]]
+if {[llength $setup_nets] > 0} {
+  unset_dont_touch $setup_nets
+}
 set_timing_derate -late -data -cell_delay 1.05
 set_timing_derate -late -data -net_delay 1.05
 set_cell_rules
