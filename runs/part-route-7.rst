@@ -132,9 +132,26 @@ which are now gone) and slack and electrical as in ``part-final-6``::
     fail pending/*: nothing fails under the pending row hpe_part:parasitics: remove the row
     fail setup/func/SS: -0.036852 ns (at least 0), bc_radix[18] to u_intake.second_row[64]$_DFF_P_/D; 42 of 16041 endpoints miss, by 0.5108 ns in all
 
-The other groups did not run on ``part-final-7``, and ``runs/signoff.csv``
-holds the figures recorded from ``part-final-6``.
+The whole sign-off, ``signoff run signoff/hpe_part.toml --record -j 4``,
+then ran on ``part-final-7`` in the next session (28 minutes, beside the
+top's stages on 8 threads): SIGNOFF OPEN, 25 checks passed, slack and
+electrical open with the figures above, and ``runs/signoff.csv`` holds its
+figures::
 
-The top's runs of this session (``runs/top-route-8.rst``) read the views
+    OPEN  electrical   7 of 13 items passed, 414 s
+    OPEN  slack        31 of 36 items passed, 415 s
+    PASS  routing      6 of 6 items passed, 1136 s
+    PASS  drc          3 of 3 items passed, 1610 s
+    SIGNOFF OPEN hpe_part (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+IR drop is 0.58% (4.0 mV) and power 28.2 mW, as in ``part-final-6``. The project's own checks on
+``part-final-7`` passed (``make check-floorplan-part`` and ``make
+check-scan-part`` on ``build/hpe_part/final.odb``)::
+
+    check_floorplan: ok   utilization 56.64% (window 52 to 60%)
+    check_floorplan: ok   outline 122.364 x 181.710 um, aspect 1.481
+    check_scan: PASS 7 chains of hpe_part, 7637 flops
+
+The top's runs in ``runs/top-route-8.rst`` read the views
 of ``part-final-6``, in which ``bc_row[224]`` has no parasitics inside the
 partition.

@@ -165,7 +165,8 @@ empty build folder on a new machine with the stage scripts of commit
 from ``part-place-5`` to ``part-final-5``. ``part-final-6`` has one open
 net, which the routing row's 0 does not show. ``part-eco-5`` is the ECO
 stage of commit 96f09d1 on ``part-route-7``, and ``part-final-7`` its
-result, signed off in routing, lvs, parasitics, slack and electrical only. ``top-place-7`` to
+result, signed off in routing, lvs, parasitics, slack and electrical in the
+session that built it and with every group in the next. ``top-place-7`` to
 ``top-ghold-4`` read partition views written from ``part-cts-7``, without
 partition parasitics, and ``top-place-8`` on those of ``part-final-6``;
 both used the stage scripts of commit 4433a7b. The setup of the

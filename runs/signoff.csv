@@ -20,10 +20,10 @@ hpe_part,exceptions,2
 hpe_part,hold_slack_ns,-0.006768
 hpe_part,period_ns,1
 hpe_part,power_mw,28.2195
-hpe_part,setup_slack_ns,-0.036859
+hpe_part,setup_slack_ns,-0.036852
 hpe_part,synth_cells,35806
 hpe_part,timed_endpoints,33348
-hpe_part,wire_length_um,454160
+hpe_part,wire_length_um,454162
 hpe_top,bench_apb_transfer_pclk,5
 hpe_top,bench_cycles,165127
 hpe_top,bench_latency_cycles,14

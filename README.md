@@ -70,26 +70,26 @@ Both runs were `signoff run` on the final databases in `func` and `shift`,
 the partition's with all groups at `-j 8`, and every failing item is in
 `signoff/pending` with its figure.
 
-**hpe_part rebuilt, run `part-final-6`: SIGNOFF FAIL.** `make final-part`
+**hpe_part rebuilt, run `part-final-7`: SIGNOFF OPEN.** `make final-part`
 from an empty build folder on a new machine, with the same scripts and
 8 threads, did not repeat `part-final-5`: setup at global route was
 -101.1 ps against -4.6 ps, and the ECO routed 785 nets again against 185
-(`runs/part-route-7.rst`). `signoff run signoff/hpe_part.toml --record -j 4`
-read 22 checks passed, and:
+(`runs/part-route-7.rst`). Its first result (`part-final-6`, SIGNOFF FAIL,
+22 passed) had one open net, `bc_row[224]`, which the ECO's detailed route
+left without any wire and without a marker. The ECO stage now routes such
+nets again and stops if any remains; run again (`part-final-7`), it
+connected the net. `signoff run signoff/hpe_part.toml --record -j 4` on
+`part-final-7` read 25 checks passed and two open:
 
 | class | item | figure |
 |---|---|---|
-| layout | routing, lvs, parasitics | one open net, `bc_row[224]`, which the ECO's detailed route left without any wire and without a marker |
-| timing | slack | setup -36.9 ps at SS in func (42 endpoints, TNS -0.511 ns, `bc_radix[18]` into `u_intake.second_row[64]`); hold -2.2 ps at SS (1 endpoint) and -6.8 ps at FF (17 endpoints) |
+| timing | slack | setup -36.9 ps at SS in func (42 endpoints, TNS -0.511 ns, `bc_radix[18]` into `u_intake.second_row[64]`); hold -2.2 ps at SS (1 endpoint, in shift) and -6.8 ps at FF (17 endpoints) |
 | timing | electrical | 7 pins over the 320 ps slew limit at SS, 2 at TT, 2 at FF (worst 413.0 ps) |
 
-DRC (50 windows), IR drop (0.58%), power (28.2 mW), bench, coverage,
-mutants, gate-level simulation, equivalence and RTL match pass. The ECO
-stage now routes nets left without wires again and stops if any remains.
-Run again with it (`part-final-7`), it connected `bc_row[224]`, and
-`signoff run --only routing,lvs,parasitics,slack,electrical` found routing,
-LVS and parasitics clean and slack and electrical unchanged; the other
-groups have not run on `part-final-7`.
+Routing, LVS, DRC (50 windows), IR drop (0.58%), power (28.2 mW), bench,
+coverage, mutants, gate-level simulation, equivalence and RTL match pass.
+The project's partition checks (`check-floorplan-part`, `check-scan-part`)
+pass on it.
 
 **hpe_part, run `part-final-5`: SIGNOFF OPEN.** 25 checks pass and two
 are open in `signoff/pending`, from `signoff run signoff/hpe_part.toml -j 8
