@@ -152,6 +152,34 @@ check-scan-part`` on ``build/hpe_part/final.odb``)::
     check_floorplan: ok   outline 122.364 x 181.710 um, aspect 1.481
     check_scan: PASS 7 chains of hpe_part, 7637 flops
 
+Second ECO round, a probe
+-------------------------
+
+A second round of the ECO stage was tried on the database of
+``part-eco-5``, in a scratch folder, with a change to
+``flow/hpe_part/eco.tcl`` that is not in the repository: it started from
+the ECO's own database, read sign-off's SPEF of ``part-final-7`` for each
+corner (``parasitics/SS.spef`` and ``FF.spef``), and repaired setup without
+new buffers (with them, rebuffering stopped with RSZ-0074, a global route
+that reached 1 of a net's 3 pins). On sign-off's parasitics the stage read
+setup -49.4 ps and hold -6.8 ps, the latter equal to sign-off's. Its repair
+reached -38.3 ps by sizing, and four delay cells met hold; the detailed
+route of its 167 changed cells ended with no marker. ``signoff run`` on the
+result (6 threads for the round, ``-j 3`` for sign-off, beside the top's
+route): hold at FF met, setup -31.5 ps at SS (33 endpoints, TNS
+-0.366 ns, ``bc_radix[17]`` into ``u_intake.second_row[64]``), hold -2.3 ps
+at SS (``scan_in[2]``), and the same 7 slew pins: SIGNOFF OPEN, 25
+checks passed (routing, LVS and DRC among them), slack and electrical open. The round does not close the partition, and it has
+no row in the run table.
+
+Two causes were read from that run. ``repair_design`` in the ECO reports
+no estimated parasitics (EST-0027) and judges slew on wire-load models, so
+it finds the 7 pins repaired without a change. The setup misses are timed
+from the input budget at the partition's reference register, clocked at
+337.2 ps at SS, into ``u_intake.second_row``, whose gated branch
+(``u_intake.second_clk``) clocks it at 270.0 ps: the capturing flops get
+their clock 67 ps before the reference, which is more than the miss.
+
 The top's runs in ``runs/top-route-8.rst`` read the views
 of ``part-final-6``, in which ``bc_row[224]`` has no parasitics inside the
 partition.

@@ -100,6 +100,13 @@ top-hold-7     348c30c hpe_top   clock tree    -65.1   -1,530   +4.9   not run  
 top-balance-7  348c30c hpe_top   global route  -343.0  -20,832  --     35         --    85% of die      top-route-8.rst
 top-groute-13  348c30c hpe_top   global route  -144.0  -788     -96.3  28         --    85% of die      top-route-8.rst
 top-ghold-5    348c30c hpe_top   global route  -54.4   -1,122   +6.5   32         --    85% of die      top-route-8.rst
+top-place-9    348c30c hpe_top   placement     +1.4    0        --     not run    --    84% of die      top-route-9.rst
+top-hold-8     348c30c hpe_top   clock tree    -65.1   -1,530   +4.9   not run    --    84% of die      top-route-9.rst
+top-balance-8  348c30c hpe_top   global route  -307.0  -24,178  --     33         --    85% of die      top-route-9.rst
+top-groute-14  348c30c hpe_top   global route  -110.6  -1,817   -91.2  38         --    85% of die      top-route-9.rst
+top-ghold-6    348c30c hpe_top   global route  -145.2  -8,559   -32.7  27         --    85% of die      top-route-9.rst
+top-route-8    348c30c hpe_top   detail route  --      --       --     --         105   85% of die      top-route-9.rst
+top-final-5    348c30c hpe_top   sign-off      -224.8  -12,340  -48.6  --         145   85% of die      top-route-9.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 419.6 um
@@ -174,3 +181,14 @@ both used the stage scripts of commit 4433a7b. The setup of the
 placement estimates of the wires (-73.9 and -52.8 ps on the databases of
 ``top-groute-12`` and ``top-groute-13`` by the same report), and their hold
 that of the fast corner alone.
+
+``top-place-9`` to ``top-final-5`` ran on the views of ``part-final-7``
+with the stage scripts of commit 5a4e4e2 (the nets of near-critical setup
+paths at SS kept dont_touch during the hold repair at global route). The
+setup of ``top-ghold-6`` is that of the stage's report at the slow corner
+on placement estimates (-52.5 ps on the database of ``top-groute-14`` by
+the same report), its hold that of the fast corner alone after the
+repair, and its overflow that of the stage's first global route.
+``top-final-5`` is ``top-route-8`` without the hold ECO (``TOP_ECO=0``),
+its GDS merged with that of ``part-final-7``; its DRC column counts
+sign-off's routing markers, and its hold is the worst corner's (SS).

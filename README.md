@@ -15,17 +15,16 @@ level (the spine, `hpe_top`) and eight copies of one hardened partition
 **Status: not signed off.** Both levels have been taken through the whole
 flow to a GDS, and `signoff` has run on each in `func` and `shift`, with
 every open or failing item in `signoff/pending` and under "Sign-off results"
-below. The partition's best run (`part-final-5`) is SIGNOFF OPEN: it
-routes clean, passes LVS, DRC and hold, and misses setup by 24.2 ps
-(65 endpoints) and the slew limit at one pin. Rebuilt from the same files
-on a new machine (`part-final-6`) it is SIGNOFF FAIL: the run did not
-repeat, setup misses by 36.9 ps, hold by 6.8 ps, and the ECO left one net
-open, which the ECO stage now routes again (`part-final-7`). The top of record
-(`top-final-4`, signed off with the views of `part-final-5`) is SIGNOFF FAIL
-on setup (-204.5 ps), hold (-109.9 ps), 571 slew pins, port-register skew,
-414 router markers and one short at its pins, and on the macros check (it was
-routed on the LEF of `part-final-3`). What is open is listed under "Open
-items".
+below. The partition of record (`part-final-7`) is SIGNOFF OPEN: it routes
+clean, passes LVS and DRC, and misses setup by 36.9 ps (42 endpoints), hold
+by 6.8 ps (17 endpoints at FF) and the slew limit at 7 pins. The top of
+record (`top-final-5`, built and signed off on the views of `part-final-7`)
+is SIGNOFF FAIL on setup (-224.8 ps), hold (-48.6 ps, 38 endpoints at FF),
+582 slew pins, port-register skew (123.5 ps), 145 router markers and two
+shorts at its pins. The partition's best run so far (`part-final-5`,
+-24.2 ps of setup, hold met) was not repeated when the partition was
+rebuilt on a new machine with the same scripts. What is open is listed
+under "Open items".
 
 ## RTL freeze
 
@@ -37,7 +36,7 @@ from a report, a review or a failing test, named in the commit.
 
 | level | die (um) | core (um) | utilization |
 |---|---|---|---|
-| `hpe_part` | 122.364 x 181.710 | 122.364 x 181.170 | 56.7% of the core (cells, taps and SRAMs, `part-final-5`) |
+| `hpe_part` | 122.364 x 181.710 | 122.364 x 181.170 | 56.6% of the core (cells, taps and SRAMs; 56.64% by `make check-floorplan-part` on `part-final-7`) |
 | `hpe_top` | 511.164 x 429.300 | spine 511.2 x 63.7 between two rows of four partitions | 85% of the die with the partitions, 23.2% of the spine's own core (`top-hold-2`) |
 
 ## Targets and results
@@ -47,13 +46,13 @@ from a report, a review or a failing test, named in the commit.
 | sustained rate, uniform keys | at least 3.6 rows/cycle | 3.805 | bench `workload`, 53e1fa6 |
 | rate, at most two rows per partition and beat | 4.0 rows/cycle | 4.000 | bench `two_row`, 53e1fa6 |
 | latency, last row in to line out | at most 16 cycles | 14 | bench `latency`, 53e1fa6 |
-| partition utilization | 56% | 53.6% placed, 56.7% at global route and at sign-off | part-place-5, part-groute-11, part-final-5 |
+| partition utilization | 56% | 53.6% placed, 56.6% at global route and at sign-off (56.64% by `make check-floorplan-part`) | part-place-6, part-groute-12, part-final-7 |
 | partition aspect ratio | at most 1.5:1 | 1.48 (122.4 x 181.2 um core) | part-place-3 |
-| top channels between partitions | at most 10 um | 7.236 um (`make check-channels`) | top-place-3, top-final-4 |
-| setup at 1.0 GHz, slow corner | slack >= 0 | partition -24.2 ps at sign-off (65 endpoints, TNS -0.584 ns); top -204.5 ps at sign-off (324 endpoints, TNS -9.949 ns) | part-final-5, top-final-4 |
-| hold, every corner | slack >= 0 | partition +6.4 ps at sign-off (FF, met at every corner); top -109.9 ps at sign-off (SS; -97.1 ps at FF) | part-final-5, top-final-4 |
-| SLVT share | at most 32% of cells | 4.65% partition, 1.04% top, 4.21% overall (`make check-slvt` on the final databases) | part-final-5, top-final-4 |
-| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.39%; top 0.53% (sign-off, over the block pins) | part-final-5, top-final-4 |
+| top channels between partitions | at most 10 um | 7.236 um (`make check-channels`) | top-place-3, top-final-5 |
+| setup at 1.0 GHz, slow corner | slack >= 0 | partition -36.9 ps at sign-off (42 endpoints, TNS -0.511 ns); top -224.8 ps at sign-off (254 endpoints, TNS -12.34 ns) | part-final-7, top-final-5 |
+| hold, every corner | slack >= 0 | partition -6.8 ps at FF and -2.2 ps at SS at sign-off (met at TT); top -48.6 ps at SS, -46.3 ps at TT, -46.7 ps at FF | part-final-7, top-final-5 |
+| SLVT share | at most 32% of cells | 4.14% partition, 0.93% top, 3.72% overall (`make check-slvt` on the final databases) | part-final-7, top-final-5 |
+| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.58%; top 0.56% (sign-off, over the block pins) | part-final-7, top-final-5 |
 | no `fakeram_256x128` | none in any netlist, DEF or GDS | none (`make check-withdrawn`) | CI |
 | cells | about 20,000 a partition, 16,000 top | 35,815 a partition, 35,401 top at synthesis and placement | part-place-3, top-place-3 |
 
@@ -66,9 +65,10 @@ cycle.
 
 ## Sign-off results
 
-Both runs were `signoff run` on the final databases in `func` and `shift`,
-the partition's with all groups at `-j 8`, and every failing item is in
-`signoff/pending` with its figure.
+Each run below is `signoff run` on the final databases in `func` and
+`shift`; the runs of record (`part-final-7`, `top-final-5`) ran every group
+with `--record`, and every failing item is in `signoff/pending` with its
+figure.
 
 **hpe_part rebuilt, run `part-final-7`: SIGNOFF OPEN.** `make final-part`
 from an empty build folder on a new machine, with the same scripts and
@@ -120,66 +120,77 @@ capacitance pin. `part-final-3` failed on setup (-52.9 ps), hold (-5.0 ps),
 band, and `part-final-2` on setup (-35.4 ps), hold (-5.9 ps), 64 slew pins,
 39 router markers and three shorts.
 
-**hpe_top, run `top-final-4`: SIGNOFF FAIL.** `top-route-7` (every free
-M7 track over the partitions blocked during detailed routing, hold repaired
-at global route on the fast corner) was extracted without the hold ECO, its
-GDS merged with that of `part-final-5`, and signed off with the views of
-`part-final-5`: `signoff run signoff/hpe_top.toml --record -j 6` with every
-group but drc (`--only`, 28 minutes). 21 checks pass, among them bench,
-coverage and mutants. The failing classes, each in `signoff/pending`:
+**hpe_top, run `top-final-5`: SIGNOFF FAIL.** The top was built from its
+floorplan on the views of `part-final-7` with the stage scripts of commit
+5a4e4e2 (`runs/top-route-9.rst`): detailed route on 12 threads in
+87 minutes to 105 markers, extraction without the hold ECO (`TOP_ECO=0`),
+GDS merged with that of `part-final-7`. `signoff run
+signoff/hpe_top.toml --record -j 8` with every group: SIGNOFF FAIL, 21 checks passed (62 minutes). The
+failing and open classes, each in `signoff/pending`:
 
 | class | item | figure |
 |---|---|---|
-| timing | slack, setup func SS | -204.5 ps, 324 endpoints, TNS -9.949 ns (`u_node_col2.head_q[0]` into `u_axi_write.entry0_q[218]`, through an OAI22x1 driving 64.5 fF and a hold delay cell), output setup -0.7 ps at `m_axi_wstrb[62]`; +66.1 ps at TT, +125.5 ps at FF |
-| timing | slack, hold at SS, TT and FF in both modes | -109.9 ps at SS, -101.5 ps at TT, -97.1 ps at FF (1,820 endpoints), worst `scan_in[57]` into `u_axi_write.entry1_q[46]` SI |
-| timing | electrical | 571 pins over the 320 ps slew limit at SS (worst 938.3 ps), 109 at TT, 53 at FF; 3 pins over the capacitance limit |
-| timing | clocks | 442 of 1,692 port registers more than 50 ps from the mean at SS (worst 104.1 ps), 88 clock pins over 60 ps slew at TT (worst 216.1 ps) |
-| layout | routing | 414 router markers at the pins: 256 M6 and 125 M7 shorts, 11 V6 cut spacing, 10 V6 cut shorts, 10 M7 spacing, 2 M7 end-of-line |
-| layout | lvs | one short that joins VDD, VSS, `m_axi_awaddr[11]` and `m_axi_awaddr[12]` |
-| layout | macros | 10 obstruction differences: routed on the LEF of `part-final-3`, signed off with that of `part-final-5` |
+| timing | slack, setup func SS | -224.8 ps, 254 endpoints, TNS -12.34 ns (`u_node_col1.head_q[1]` into `u_axi_write.entry0_q[409]`, through an OAI22x1 and three HB3 delay cells, one driving 28.3 fF with 547 ps of slew); output setup -16.5 ps at `m_axi_wstrb[12]` (6 endpoints) |
+| timing | slack, setup func TT | -30.9 ps, 10 endpoints (`m_axi_awready` into `u_axi_write.w_lane_select_q[2]`, through a delay cell) |
+| timing | slack, hold in both modes | -48.6 ps at SS, -46.3 ps at TT, -46.7 ps at FF (13, 19 and 38 endpoints), worst `u_axi_write.aw_select_q[0]` into `u_regs.gen_base[3].high_q[6]` SI |
+| timing | electrical | 582 pins over the 320 ps slew limit at SS (worst 834.5 ps), 134 at TT, 56 at FF; 4 to 5 pins over the capacitance limit |
+| timing | clocks | 580 of 1,692 port registers more than 50 ps from the mean at SS (worst 123.5 ps), 111 clock pins over 60 ps slew at TT (worst 250.7 ps) |
+| layout | routing | 145 markers at the stream and AXI pins (69 M7 and 44 M6 shorts, 10 V6 cut shorts, 10 V6 cut spacing, 10 M7 spacing, 2 M7 end-of-line), 41 shorts in the trace |
+| layout | lvs | two shorts at the north AXI pins, one with VSS and one with VDD |
 | project | levels | the partition's own run is OPEN |
+| layout | drc | on 448 of the die's 2,236 windows: M7.AUX.3 (M7 may not bend) at 8 places, V6.S.1-2-3 at 7 and V6.W.1 at 4, all at the stream and north AXI pins |
+| project | macros | failed only on its pending row, which named the LEF difference of `top-final-4` and is now removed: the check itself passes |
 
-Against `top-final-3` (-126.9 ps setup, -111.7 ps hold, 1,233 markers,
-451 slew pins), the router markers fell to a third, while setup lost 78 ps
-to the hold repair at global route, which timed the fast corner alone and
-put delay cells on slow-critical paths (`runs/top-route-7.rst`). drc has not
-run on `top-final-3` or `top-final-4`; on `top-final-2` it found M4.W.3
-(200) and M5.W.3 (2) at pins drawn 0.048 um wide, which the floorplan now
-draws one wire wide, and M6.S.2 (54) and V6.S.1-2-3 (53) at the north AXI
-pins. Passing in the same run: lock, size, structure, equivalence,
-crossings, design, bench, coverage (99.3% of lines, 98.6% of branches),
-mutants, gate-level simulation, RTL match, placement, grid, parasitics,
-corners, power (233.7 mW at TT), IR drop (0.53% against 2.25%), SDC,
-constraints and exceptions.
+Against `top-final-4`, hold misses fell from 1,820 endpoints at FF to 38
+and from -109.9 ps to -48.6 ps, the router markers from 414 to 145, and the
+macros check passes, since the top is now built on the views it is signed
+off with. Setup is 20.3 ps worse: the hold repair at global route still put
+delay cells on slow-critical paths, although the nets of the slow corner's
+near-critical paths were kept from it, since that list was read on the
+global route's parasitics and missed the paths that decide
+(`runs/top-route-9.rst`). Of the 582 slew pins at SS, 454 are driven by OAI22x1
+gates; the top has no repair of slew after its hold stage. Passing in the
+same run: lock, size, structure, equivalence, crossings, design, bench,
+coverage (99.3% of lines, 98.6% of branches), mutants, gate-level
+simulation, RTL match, placement, grid, parasitics, corners, power
+(234.1 mW at TT), IR drop (0.56% against 2.25%), SDC, constraints,
+exceptions and goals. Setup at FF passes (+45.0 ps), and shift mode meets
+setup at every corner.
+
+`top-final-4` (views of `part-final-5`, routed on the LEF of
+`part-final-3`, `runs/top-route-7.rst`) was SIGNOFF FAIL with 21 checks
+passed: setup -204.5 ps (324 endpoints), hold -109.9 ps (1,820 endpoints),
+571 slew pins, port skew 104.1 ps, 414 router markers, one LVS short and the
+macros check.
 
 ![routed top, eight partitions around the spine](runs/hpe_top_final.png)
 
-On `part-final-5` with `top-final-4` the scan shift through all 64 chains
-of the top (69,760 flops with the partitions), the SLVT share and the
-channel widths pass.
+On `part-final-7` with `top-final-5` the scan shift through all 64 chains
+of the top (69,760 flops with the partitions), the SLVT share, the channel
+widths, the withdrawn-memory check and the four-state run pass, and so do
+the partition's floorplan and scan checks.
 
 **Flat timing** (`make check-flat` on the netlists and SPEF of
-`part-final-2` and `top-final-2`): it fails. At SS in func, setup is
--74.7 ps and hold -109.5 ps over the whole hierarchy, against -61.3 ps and
--99.2 ps for the top alone. The worst setup is inside `u_part4` (-74.7 ps
-flat against -35.4 ps alone), because the top drives the partitions' input
-ports later than their budget. Hold inside the partitions is +8.4 ps flat at
-SS, -5.5 ps at TT and -12.6 ps at FF, against +17.0, +10.1 and -5.9 ps
-alone. Over all 69,680 registers and 72 SRAM clock pins the clock arrives
-between 568.7 and 752.5 ps at SS (mean 630.6 ps, skew 183.8 ps), the top's
-own registers spread over 158.7 ps, and each partition's tree sits 300 to
-342 ps behind its clock pin. At TT setup is +38.1 ps and hold -96.0 ps, and
-at FF setup +99.1 ps and hold -99.7 ps. Shift mode meets setup at every
-corner and has the same hold misses. The full table is in
-`build/flat/run/summary.txt`; the check took 38 minutes beside other runs.
+`part-final-7` and `top-final-5`, about 55 minutes beside the top's sign-off):
+it fails, on the top's own paths. Figures in ps, flat against the level
+alone:
 
-A run of `make check-flat` on `part-final-5` and `top-final-4` was cut off
-by a machine stop before it finished, and its summary was not written. The
-lines it had printed: at SS in func the partition alone reads setup
--24.16 ps and hold +11.48 ps; at SS in shift hold is -109.93 ps for the top
-alone and -143.78 ps flat; at TT in func setup and hold are +77.54 and
-+13.86 ps for the partition alone, +66.13 and -101.47 ps for the top alone,
-and +78.80 and -115.85 ps flat. It has not run again.
+| corner, mode | setup WNS | hold WNS | hold inside the partitions | clock skew over all 69,680 registers and 72 SRAMs |
+|---|---|---|---|---|
+| SS func | -224.8 (top) | -48.6 (top) | -3.8 (`u_part0`) against -2.2 alone | 198.3 (559.0 to 757.3) |
+| SS shift | +155.3 | -48.6 | -3.8 | 198.3 |
+| TT func | -15.1 flat, -30.9 top alone | -46.3 | -3.4 against +0.3 alone | 180.6 |
+| TT shift | +220.1 | -46.3 | -3.4 | 180.6 |
+| FF func | +50.3 | -46.7 | -8.7 against -6.8 alone | 174.0 |
+| FF shift | +255.7 | -46.7 | -8.7 | 174.0 |
+
+At SS in func, setup inside `u_part0` and `u_part4` is -54.0 and -62.7 ps
+flat, and -13.3 ps in the six others, against -36.9 ps alone: the top
+drives some partition inputs later than their budget and others earlier.
+The worst path across a partition edge reads -74.7 ps flat at SS. The
+partitions' insertion delay is 278 to 299 ps longer flat than alone at
+SS, the top's latency to their clock pins. The
+full table is in `build/flat/run/summary.txt`.
 
 ## Tools
 
@@ -246,38 +257,50 @@ stage's flush-issue flag (the flush completion also needs every partition's
 
 ## Open items
 
-- The top and the partition of record differ. `top-final-4` was routed on
-  the LEF of `part-final-3` and signed off with the views of `part-final-5`,
-  so its macros check fails on the obstructions' lower edge; a top built on
-  the views of the partition it is signed off with has no such difference.
-- Top pins: `top-final-4` has 414 router markers and one LVS short at the
-  north pins. The router reached each AXI output buffer at an access point
-  0.2 to 0.4 um beside its pin's track, so track assignment crossed
-  neighbouring pin wires (`runs/top-route-7.rst`). The port bands now place
-  each buffer by its access point; no detailed route has run with it yet.
-- Top hold: the hold repair at global route met +10 ps on the first global
-  route's parasitics, but the clock nets' global routes move with every
-  global route and again in detailed routing, and `top-final-4` reads
-  -109.9 ps at SS and -97.1 ps at FF (1,820 endpoints), worst at the scan
-  inputs into the gated AXI entry groups, whose clock arrives late. The
-  clock needs routing ahead of the repair and keeping. Some leaf nets of the
-  AXI entry groups reach sinks 120 to 150 um from their buffer, which the
-  tree's clustering left, and those set the 216.1 ps clock slew and much of
-  the 104.1 ps port-register skew.
-- Top setup: the worst path in `top-final-4` (-204.5 ps) ends in a delay
-  cell that the hold repair at global route added while it timed the fast
-  corner alone. Scaling the late data delays during that repair did not
-  stop it (`top-ghold-4`: -73.9 to -152.1 ps on placement estimates, the
-  worst path through a new delay cell behind `m_axi_awready`). Before that, the worst paths ran from `u_regs.tbl_part_q[2]`, clocked
-  behind the register tree's delay chain, into the gated
-  `u_regs.tbl_limit_q[28]` (`top-final-3`, -126.9 ps), and from
-  `m_axi_awready` into the AXI stage's lane select.
-- Top slew: the top has no repair after detailed routing (`TOP_ECO=0`); its
-  ECO's reroute reworked the whole top in `top-eco-1`. The partition's ECO
-  now routes its changed nets without trouble (`part-eco-3`).
-- Partition setup: -24.2 ps at the intake inputs (`bc_radix[27]` into
-  `u_intake.second_row[79]`). The intake's lane selects, which drive the 128
-  data gates of a row, have not been duplicated.
+- Top setup after the hold repair: the repair at global route times the
+  fast corner alone and still puts delay cells on paths that fail at SS.
+  `top-final-5` reads -224.8 ps, its worst path through three HB3 cells,
+  one driving 28.3 fF with 547 ps of slew. Scaling the late data delays
+  (`top-ghold-4`, `-5`) and keeping the nets of paths within 60 ps of
+  failing on the global route's parasitics (`top-ghold-6`) both failed: the
+  scaled estimate does not enter the repair's test, and the list missed the
+  worst path of the placement estimates (`m_axi_awready` into the AXI lane
+  select)
+  (`runs/top-route-9.rst`). Before the repair hold read -145.4 ps over
+  4,705 endpoints at FF on the global route; how much of it comes from
+  clock skew has been read on two paths only (capture 59 and 86 ps after
+  launch).
+- Top hold: -48.6 ps at SS and -46.7 ps at FF (38 endpoints), at scan
+  inputs whose driver's net was kept from the repair as a whole, although
+  a delay cell on the scan input alone would not touch the setup path.
+- Top clocks: 580 of 1,692 port registers more than 50 ps from the mean
+  (worst 123.5 ps, `u_axi_write.entry0_q[3]`), and 111 clock pins over
+  60 ps of slew at TT (worst 250.7 ps in the AXI entry groups). The port
+  register balance runs on placement estimates only (`cts.tcl`); on the
+  global route's parasitics it moved 314 registers at once and broke hold
+  (`top-balance-3`).
+- Top slew: 582 pins at SS, 454 of them driven by OAI22x1 gates; no repair
+  of slew runs after the hold stage, and the top's ECO (`TOP_ECO=1`)
+  reworked the whole top when it was tried (`top-eco-1`).
+- Top pins: 145 router markers and two LVS shorts at the stream and north
+  AXI pins, down from 414 and one since the port buffers are placed by
+  their access point; 68 of the markers are pin wires against VDD or VSS
+  straps, 22 against a partition's obstruction on M6, and 55 between
+  neighbouring pin wires on M7.
+- Partition setup: -36.9 ps at the intake inputs (`bc_radix[18]` into
+  `u_intake.second_row[64]`). Sign-off times the input budget from a
+  reference register clocked at 337.2 ps at SS, and the gated branch of
+  `u_intake.second_row` clocks it at 270.0 ps. A second ECO round on
+  sign-off's parasitics, tried as a probe with a script change that is not
+  in the repository, reached -31.5 ps and met hold at FF
+  (`runs/part-route-7.rst`).
+- Partition slew: 7 pins at SS. The ECO's `repair_design` reports no
+  estimated parasitics (EST-0027) and judges slew on wire-load models, so
+  it leaves them.
+- Partition repeatability: `make final-part` from an empty build folder on
+  a new machine, with the same scripts and 8 threads, did not repeat
+  `part-final-5` (setup at global route -101.1 ps against -4.6 ps). The
+  cause has not been found.
 - Partition stamps carry `NUM_CORES`, so a make call with another value
   builds the partition again from the floorplan. That happened once in this
   work, in a scratch folder, and was stopped before placement.
@@ -291,21 +314,15 @@ stage's flush-issue flag (the flush completion also needs every partition's
   proved them equal, and the same setup with `scan_en` at 1 found the
   difference. That script is not in the repository.
 - `make signoff` has not run in one piece. From an empty build folder on
-  8 threads the partition took 2 h 50 min to `part-final-6` (detailed route
-  62 minutes, ECO 43 minutes) and the top 2 h 15 min from its floorplan to
-  the end of its hold repair at global route (global route 76 minutes); the
-  top's detailed route takes about two more hours and its sign-off half an
-  hour, so the whole target needs more than one working session.
-- Top hold repair at global route: the hold stage's closing global route
-  now keeps the routes of untouched nets, and hold held after the repair
-  (+6.5 ps at FF in `top-ghold-5`, against -66.2 ps in `top-ghold-3`). The
-  late data delays scaled during the repair do not keep its delay cells off
-  slow-critical paths (`runs/top-route-8.rst`); no detailed route has run
-  on `top-ghold-4` or `top-ghold-5`.
-- Flat timing last ran to its end on `part-final-2` and `top-final-2`. A
-  run on `part-final-5` with `top-final-4` was cut off by a machine stop
-  before it finished; the corners it had printed are under "Sign-off
-  results". The partition's scan shift and floorplan checks pass on
-  `part-final-5`, and the top's scan shift on `top-final-4`.
+  8 threads the partition took 2 h 50 min to `part-final-6`; from the
+  partition's views the top took about two hours of stages to the end of
+  its hold repair at global route on 8 threads, 87 minutes of detailed route on 12 and
+  about 10 minutes of extraction and GDS (`top-final-5`), and sign-off of
+  the top 62 minutes at `-j 8` with every group, most of it in drc. Together that is more
+  than one working session.
+- Flat timing on `part-final-7` and `top-final-5` fails on the top's own
+  setup and hold; inside the partitions, `u_part0` and `u_part4` read
+  setup -54.0 and -62.7 ps flat against -36.9 ps alone, since the top
+  drives some of their inputs later than the budget.
 - Coverage of the top bench was last measured in CI at 99.3% of lines and
   98.6% of branches; the partition's run measured 100% of both.
