@@ -185,3 +185,30 @@ The clock is the other candidate: the AXI entry groups' leaf nets, with
 repair pads they set has not been measured.
 
 The picture ``hpe_top_final.png`` is that of ``top-final-5``.
+
+Kept nets from both sources, and a second pass (probe)
+------------------------------------------------------
+
+After ``top-final-5``, the list of kept nets was made the union over the
+global route's parasitics and the placement estimates, with a margin of
+100 ps (``flow/hpe_top/setup_nets.tcl``), and the hold stage got a second
+repair pass with no net kept for the endpoints that the first leaves. It
+ran as a probe in a scratch folder on the database of ``top-groute-14``:
+the list was written by the same procedure in a session of its own, with
+the global route's parasitics read from the SPEF of ``top-ghold-6`` in
+place of a new global route, and then ``flow/hpe_top/ghold.tcl`` ran
+unchanged (6 threads)::
+
+    setup_nets: 2409 nets within 100 ps of failing setup at SS (2530 paths and 1172 nets on {read_spef build/hpe_top/ghold.spef}; 4848 paths and 1936 nets on {estimate_parasitics -placement})
+    ghold: hold after the first pass -92.1 ps, second pass with no net kept
+    [INFO RSZ-0032] Inserted 30 hold buffers.
+    ghold: hold after repair 7.1 ps, 0.0 ps in all
+    report: ghold setup at slow, WNS -62.9 ps, TNS -4985.9 ps, 48495 cells
+
+``net45`` (``m_axi_awready``'s port buffer) is now on the list. Setup at SS
+on placement estimates fell by 10.4 ps across the hold repair, against
+92.7 ps in ``top-ghold-6``, and TNS grew from -1.025 to -4.986 ns, against
+-8.559 ns. The worst path after it still runs through five HB3 cells
+(``u_node_col1.head_q[1]`` into ``u_axi_write.entry0_q[26]``); which stage
+added each was not traced. The probe has no row in the run table, and no
+detailed route has run on it.

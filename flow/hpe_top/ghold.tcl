@@ -67,7 +67,7 @@ read_spef [lindex [glob $build/ghold*.spef] 0]
 # already sets elsewhere.
 #
 # The nets of the slow corner's near-critical paths, which the global route
-# stage wrote, are therefore set dont_touch during the repair: the repair
+# stage wrote (setup_nets.tcl), are therefore set dont_touch during the repair: the repair
 # puts no delay cell on a driver whose net is dont_touch, and it repairs a
 # hold miss on the path's other nets. A hold miss whose path is all on such
 # nets stays, and the stage reports it.
@@ -97,6 +97,19 @@ repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20
 puts [format "ghold: setup with scaled late data delays after repair %.1f ps" [sta::time_sta_ui [sta::worst_slack_scene $fast max]]]
 if {[llength $setup_nets] > 0} {
   unset_dont_touch $setup_nets
+}
+
+# SECOND PASS
+# dont_touch keeps a whole net, also from a delay cell that would split off
+# a failing load alone. In top-ghold-6 hold stayed at -32.7 ps on scan
+# inputs driven from kept nets (u_axi_write.aw_select_q[0] into
+# u_regs.gen_base[3].high_q[6] SI), and top-final-5 read -48.6 ps there. The
+# few endpoints left after the first pass are therefore repaired again with
+# no net kept.
+set left [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+if {$left < 10} {
+  puts [format "ghold: hold after the first pass %.1f ps, second pass with no net kept" $left]
+  repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20
 }
 set_timing_derate -late -data -cell_delay 1.05
 set_timing_derate -late -data -net_delay 1.05

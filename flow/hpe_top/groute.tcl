@@ -45,34 +45,11 @@ report_tns -min
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/groute_repaired.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/groute_repaired_hold.rpt
 
-# NETS KEPT FROM HOLD REPAIR
-# The hold repair at global route loads the fast corner alone, and in
-# top-final-4 and top-ghold-4 and -5 it put delay cells on paths that fail
-# setup at SS. Its setup test cannot see the slow corner, so the nets of the
-# slow corner's worst paths (up to ten an endpoint) within 60 ps of failing
-# are written here, on this session's parasitics, and the hold stage keeps
-# them untouched. 60 ps is about two HB delay cells at SS.
-set setup_nets [dict create]
-set setup_paths [find_timing_paths -path_delay max -corner slow -slack_max 60 \
-  -group_path_count 100000 -endpoint_path_count 10 -sort_by_slack]
-foreach path_end $setup_paths {
-  foreach pin [[$path_end path] pins] {
-    if {[$pin is_top_level_port]} {
-      set net [get_nets -quiet [get_full_name $pin]]
-    } else {
-      set net [$pin net]
-    }
-    if {$net eq "" || $net eq "NULL"} {
-      error "groute: no net at [get_full_name $pin] on a setup path"
-    }
-    dict set setup_nets [get_full_name $net] 1
-  }
-}
-set stream [open $build/groute_setup_nets.txt w]
-puts $stream "# nets of [llength $setup_paths] paths within 60 ps of failing setup at SS, written by flow/hpe_top/groute.tcl"
-puts $stream [join [lsort [dict keys $setup_nets]] "\n"]
-close $stream
-puts "groute: [dict size $setup_nets] nets on [llength $setup_paths] paths within 60 ps of failing setup at SS"
+# NETS KEPT FROM HOLD REPAIR (setup_nets.tcl)
+# 100 ps is more than one HB3 delay cell at SS (90.9 ps in top-ghold-6).
+source [file join [file dirname [info script]] setup_nets.tcl]
+write_setup_nets $build/groute_setup_nets.txt 100 \
+  {{estimate_parasitics -global_routing} {estimate_parasitics -placement}}
 
 set_m7_pitch real
 save_stage groute

@@ -270,9 +270,15 @@ stage's flush-issue flag (the flush completion also needs every partition's
   4,705 endpoints at FF on the global route; how much of it comes from
   clock skew has been read on two paths only (capture 59 and 86 ps after
   launch).
+  The list is now the union over the global route's parasitics and the
+  placement estimates within 100 ps, and a second pass repairs what the
+  first leaves; a probe on the database of `top-groute-14` lost 10.4 ps of
+  setup across the repair (-52.5 to -62.9 ps on placement estimates)
+  against 92.7 ps, and met hold (+7.1 ps). No detailed route has run on it.
 - Top hold: -48.6 ps at SS and -46.7 ps at FF (38 endpoints), at scan
   inputs whose driver's net was kept from the repair as a whole, although
-  a delay cell on the scan input alone would not touch the setup path.
+  a delay cell on the scan input alone would not touch the setup path. The
+  second pass above is for these.
 - Top clocks: 580 of 1,692 port registers more than 50 ps from the mean
   (worst 123.5 ps, `u_axi_write.entry0_q[3]`), and 111 clock pins over
   60 ps of slew at TT (worst 250.7 ps in the AXI entry groups). The port
