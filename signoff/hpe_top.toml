@@ -21,6 +21,22 @@ lef = "build/hpe_part/views/hpe_part.lef"
 gds = "build/hpe_part/final.gds"
 lib = { slow = "build/hpe_part/views/hpe_part_slow.lib", typical = "build/hpe_part/views/hpe_part_typical.lib", fast = "build/hpe_part/views/hpe_part_fast.lib" }
 
+# BENCH
+# design.json already lists the twelve runs that one bench may have, so the runs of the
+# meeting cases go in a second bench of the same testbench. It counts for coverage and
+# mutants, but not at a release.
+[[extra_bench]]
+top = "hpe_tb"
+files = ["tb/hpe_tb_pkg.sv", "tb/hpe_tb.sv"]
+plusargs = [
+  "+test=table_write",
+  "+test=reset_access",
+  "+test=line_order",
+  "+test=last_beat",
+  "+test=limit_raise",
+  "+test=flush_hold",
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hpe_top.sdc"]

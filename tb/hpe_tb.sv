@@ -225,6 +225,13 @@ module hpe_tb;
   real         window_rate    = 0.0;
   longint      window_rows    = 0;
 
+  // MEETING CASES
+  int          race_radix     = -1;     // its lines are checked for data and order, and their addresses kept
+  logic [39:0] race_addr [$];
+  bit          w_watch        = 1'b0;
+  int          w_radix [$];             // radix partition of each W beat, in port order
+  longint      w_cycle [$];
+
   // STEPS
   // Tasks and functions are static methods, so Verilator compiles each once instead of
   // inlining it into every caller.
@@ -399,6 +406,10 @@ module hpe_tb;
       end
       e = exp_q[r].pop_front();
       exp_count--;
+      if (r == race_radix) begin
+        race_addr.push_back(addr);
+        addr = e.addr;
+      end
       mask = strb_mask(e.strb);
       if (addr != e.addr || strb != e.strb || (data & mask) != (e.data & mask)) begin
         what = "";
@@ -2576,6 +2587,680 @@ module hpe_tb;
       gap_pct      = 0;
     endtask
 
+    // MEETING CASES
+    static task automatic start_cases(int per_part);
+      start_up();
+      program_bases(1'b0);
+      make_subset(per_part);
+      program_list(subset, 4000);
+      slave_ready(100, 100, 100, 3);
+      enable_stream();
+    endtask
+
+    static function automatic beat_t pair_beat_of(int first, int second, bit ordered);
+      beat_t b;
+      int    slot [4];
+      slot = '{0, 1, 2, 3};
+      shuffle4(slot);
+      if (ordered && slot[0] > slot[1]) begin
+        slot[0] = slot[0] + slot[1];
+        slot[1] = slot[0] - slot[1];
+        slot[0] = slot[0] - slot[1];
+      end
+      b.data = rand512();
+      b.keep = '0;
+      b.last = 1'b0;
+      b.data[128*slot[0] +: 128] = row_for(first);
+      b.keep[16*slot[0] +: 16]   = 16'hFFFF;
+      b.data[128*slot[1] +: 128] = row_for(second);
+      b.keep[16*slot[1] +: 16]   = 16'hFFFF;
+      return b;
+    endfunction
+
+    static task automatic queue_pairs(int first, int second, int beats);
+      for (int i = 0; i < beats; i++)
+        beat_q.push_back(pair_beat_of(first, second, 1'b0));
+    endtask
+
+    static task automatic wait_w_count(int count, int timeout, string what);
+      longint t0;
+      t0 = cycle;
+      while (w_radix.size() < count && cycle - t0 < timeout)
+        wait_clocks(1);
+      if (w_radix.size() < count)
+        error($sformatf("%s: %0d of %0d W beats after %0d cycles", what, w_radix.size(), count, timeout));
+    endtask
+
+    // The addresses of race_radix from race_addr[first] on, against the offsets written to it in
+    // order. Each line lies either after the lines before it in the same run, or at the start of a
+    // later write. Gives the entry's offset after the last line and write.
+    static function automatic logic [31:0] check_race(int first, logic [31:0] starts [$], string what);
+      logic [31:0] offset;
+      logic [31:0] next;
+      int          run;
+      int          found;
+      int          used;
+      run  = 0;
+      next = starts[0];
+      used = 0;
+      for (int i = first; i < race_addr.size(); i++) begin
+        offset = 32'((race_addr[i] - base_m[race_radix >> 7]) >> 6);
+        found = -1;
+        foreach (starts[k])
+          if (offset >= starts[k] && offset < starts[k] + 32'd4096)
+            found = k;
+        if (found < run || (found == run && offset != next) || (found > run && offset != starts[found])) begin
+          error($sformatf("%s: line at offset %h after %0d lines, expected %h or the start of a later write",
+                          what, offset, i - first, next));
+          return next;
+        end
+        if (found > run)
+          used++;
+        run  = found;
+        next = offset + 32'd1;
+      end
+      $display("%s: %0d lines over %0d table writes, %0d writes taken by a later line", what, race_addr.size() - first,
+               starts.size() - 1, used);
+      return (run == starts.size() - 1) ? next : starts[starts.size() - 1];
+    endfunction
+
+    // table writes to the entry that the write-back register holds, with and without drains
+    static task automatic run_table_write();
+      int          r;
+      int          other;
+      int          first;
+      logic [31:0] starts [$];
+      logic [31:0] offset;
+      logic [31:0] limit;
+      logic [31:0] tail;
+      start_cases(2);
+      r     = subset[0];
+      other = subset[1];
+
+      // write-back register holds r and is dirty, no line in flight
+      queue_rows('{r, r, r, r, r, r, r, r}, 1'b0);
+      wait_stream_empty(1000);
+      wait_lines_out(1000);
+      program_fresh(r, 4000);
+      check_entry(r);
+      queue_rows('{r, r, r, r}, 1'b0);
+      wait_stream_empty(1000);
+      wait_lines_out(1000);
+      check_entry(r);
+
+      // the written copy reaches the table when another entry evicts it
+      queue_rows('{other, other, other, other}, 1'b0);
+      wait_stream_empty(1000);
+      wait_lines_out(1000);
+      check_entry(r);
+      check_entry(other);
+
+      // writes while r drains, from the write-back register and then from fetches
+      for (int phase = 0; phase < 2; phase++) begin
+        first = race_addr.size();
+        race_radix = r;
+        starts.delete();
+        starts.push_back(off_m[r]);
+        for (int w = 0; w < 8; w++) begin
+          if (phase == 0) begin
+            queue_pairs(r, r, 24);
+          end else begin
+            for (int i = 0; i < 6; i++) begin
+              queue_pairs(r, r, 2);
+              queue_pairs(other, other, 2);
+            end
+          end
+          wait_clocks(pick(20));
+          post_fresh(r, 4000);
+          starts.push_back(off_m[r]);
+          apb_sync();
+          read_entry(r, offset, limit, tail);
+          if (limit != lim_m[r] || offset < starts[starts.size() - 1] || offset > off_m[r])
+            error($sformatf("entry %0d reads offset %h limit %h after a write of %h %h under drains, %0d lines since",
+                            r, offset, limit, starts[starts.size() - 1], lim_m[r], off_m[r] - starts[starts.size() - 1]));
+        end
+        wait_stream_empty(5000);
+        wait_lines_out(2000);
+        off_m[r] = check_race(first, starts, (phase == 0) ? "writes against write-back drains" : "writes against fetches");
+        race_radix = -1;
+        check_entry(r);
+      end
+
+      end_relation(20000);
+      check_counters("table writes");
+      check_entry(r);
+      check_entry(other);
+      clear_flush_done(1'b1);
+    endtask
+
+    // accesses while rst_n holds the core, and in the first cycles after either reset
+    static task automatic run_reset_access();
+      logic [31:0] rd;
+      logic [31:0] offset;
+      logic [31:0] limit;
+      logic [31:0] tail;
+      logic [31:0] old_offset;
+      logic [31:0] old_limit;
+      bit          err;
+      bit          ab;
+      int          normal;
+      int          served;
+      int          refused_count;
+      int          kind;
+      int          t;
+      real         delta;
+      apb_req_t    in_reset [$];
+      start_up();
+      program_bases(1'b0);
+      program_entry(0, 32'h00345000, 32'h00346000);
+      old_offset = off_m[0];
+      old_limit  = lim_m[0];
+      measure_transfer(normal);
+
+      // every access inside the core reset gets pslverr, reads 0 and changes nothing
+      in_reset = '{'{1'b1, REG_IRQ_ENABLE, 32'h1E}, '{1'b1, REG_TBL_INDEX, 32'h5}, '{1'b1, REG_TBL_OFFSET, 32'h77},
+                   '{1'b1, REG_TBL_CMD, CMD_WRITE}, '{1'b1, REG_TBL_CMD, CMD_READ}, '{1'b1, REG_CTRL, CTRL_ENABLE | CTRL_FLUSH},
+                   '{1'b0, REG_SEED, 32'h0}, '{1'b0, REG_STATUS, 32'h0}, '{1'b0, REG_TBL_LIMIT, 32'h0}};
+      off_edge();
+      reset_fall = $realtime;
+      rst_n = 1'b0;
+      bench_core_reset();
+      #(3.0);
+      foreach (in_reset[i]) begin
+        apb_xfer(in_reset[i].write, in_reset[i].addr, in_reset[i].data, rd, err, ab);
+        // the count includes the setup edge, so 4 access-phase cycles read 5
+        if (!err || ab || rd != 32'h0 || last_apb_cycles > 5)
+          error($sformatf("%s %h inside rst_n: pslverr %0d, abandoned %0d, data %h after %0d pclk, expected pslverr and 0 within 4 access cycles",
+                          in_reset[i].write ? "write" : "read", in_reset[i].addr, err, ab, rd, last_apb_cycles - 1));
+      end
+      wait_reset_end(50.0);
+      wait_clocks(5);
+      check_reset_values("after accesses inside rst_n");
+      check_entry(0);
+
+      // rst_n released around the edge that ends the setup phase (P1): served when it rises before
+      // P1, refused when it rises more than one clk period after P1
+      served        = 0;
+      refused_count = 0;
+      for (int step = 0; step < 17; step++) begin
+        delta = -1.93 + 0.25 * real'(step);
+        kind  = step % 3;
+        off_edge();
+        reset_fall = $realtime;
+        rst_n = 1'b0;
+        bench_core_reset();
+        #(55.0);
+        t = apb_next_ticket;
+        fork
+          case (kind)
+            0:       apb_xfer(1'b1, REG_IRQ_ENABLE, 32'h1E, rd, err, ab);
+            1:       apb_xfer(1'b1, REG_TBL_CMD, CMD_READ, rd, err, ab);
+            default: apb_xfer(1'b1, REG_TBL_CMD, CMD_WRITE, rd, err, ab);
+          endcase
+          begin
+            while (apb_started <= t)
+              wait_clocks(1);
+            #(apb_t0 + pclk_period + delta - $realtime);
+            rst_n = 1'b1;
+          end
+        join
+        wait_clocks(5);
+        if (ab || (err && rd != 32'h0))
+          error($sformatf("first access after rst_n (step %0d): abandoned %0d, pslverr %0d, data %h", step, ab, err, rd));
+        if (delta < 0.0 && err)
+          error($sformatf("access whose setup phase ended %0.2f ns after rst_n rose got pslverr", -delta));
+        if (delta > clk_period && !err)
+          error($sformatf("access whose setup phase ended %0.2f ns before rst_n rose got no pslverr", delta));
+        if (err) refused_count++; else served++;
+        case (kind)
+          0: reg_expect(REG_IRQ_ENABLE, err ? 32'h0 : 32'h1E, 32'h1E, $sformatf("IRQ_ENABLE after the first access, step %0d", step));
+          1: reg_expect(REG_TBL_OFFSET, err ? 32'h0 : old_offset, 32'hFFFFFFFF, $sformatf("TBL_OFFSET after the first access, step %0d", step));
+          default: begin
+            read_entry(0, offset, limit, tail);
+            if (err ? (offset != old_offset || limit != old_limit) : (offset != 32'h0 || limit != 32'h0))
+              error($sformatf("entry 0 reads %h %h after the first access, step %0d, pslverr %0d", offset, limit, step, err));
+            program_entry(0, old_offset, old_limit);
+          end
+        endcase
+      end
+      $display("first access after rst_n: %0d served, %0d refused", served, refused_count);
+      if (served == 0 || refused_count == 0)
+        error("bench: the rst_n sweep did not reach both outcomes");
+
+      // rst_n across a table write: with pslverr the entry is either old or new, without it new
+      served        = 0;
+      refused_count = 0;
+      for (int step = 0; step < 24; step++) begin
+        reg_write(REG_TBL_INDEX, 32'h0);
+        reg_write(REG_TBL_OFFSET, old_offset + 32'h10);
+        reg_write(REG_TBL_LIMIT, old_limit + 32'h10);
+        t = apb_next_ticket;
+        fork
+          apb_xfer(1'b1, REG_TBL_CMD, CMD_WRITE, rd, err, ab);
+          begin
+            while (apb_started <= t)
+              wait_clocks(1);
+            #(apb_t0 + 2.9 * real'(step) + 1.61 - $realtime);
+            reset_fall = $realtime;
+            rst_n = 1'b0;
+            bench_core_reset();
+            wait_reset_end(50.0);
+          end
+        join
+        wait_clocks(5);
+        read_entry(0, offset, limit, tail);
+        if (!(offset == old_offset && limit == old_limit) && !(offset == old_offset + 32'h10 && limit == old_limit + 32'h10))
+          error($sformatf("entry 0 reads %h %h after rst_n in a table write, neither old nor new", offset, limit));
+        else if (!err && offset == old_offset)
+          error("table write completed without pslverr across rst_n, but the entry kept its old value");
+        else if (err && offset != old_offset)
+          served++;
+        else if (err)
+          refused_count++;
+        program_entry(0, old_offset, old_limit);
+      end
+      $display("table write across rst_n: pslverr with the entry written %0d times, without %0d times", served, refused_count);
+
+      // presetn: the first transfer, set up in the first pclk cycle after the release
+      for (int step = 0; step < 4; step++) begin
+        @(posedge pclk);
+        #(1.43 + 4.0 * real'(step % 2) + 4.1 * real'(step / 2));
+        presetn = 1'b0;
+        if (step == 3) begin
+          reset_fall = $realtime;
+          rst_n = 1'b0;
+          bench_core_reset();
+        end
+        #(50.0);
+        fork
+          if (step % 2 == 0)
+            apb_xfer(1'b1, REG_IRQ_ENABLE, 32'h14 ^ 32'(step * 2), rd, err, ab);
+          else
+            apb_xfer(1'b1, REG_TBL_CMD, CMD_READ, rd, err, ab);
+          begin
+            #(0.2);
+            presetn = 1'b1;
+            if (step == 3)
+              rst_n = 1'b1;
+          end
+        join
+        if (err || ab || last_apb_cycles > normal + 2)
+          error($sformatf("first transfer after presetn (step %0d): pslverr %0d, abandoned %0d, %0d pclk against %0d",
+                          step, err, ab, last_apb_cycles, normal));
+        if (step % 2 == 0)
+          reg_expect(REG_IRQ_ENABLE, 32'h14 ^ 32'(step * 2), 32'h1E, "IRQ_ENABLE written first after presetn");
+        else
+          reg_expect(REG_TBL_OFFSET, old_offset, 32'hFFFFFFFF, "TBL_OFFSET read first after presetn");
+      end
+      check_entry(0);
+    endtask
+
+    // two partitions, and two radix partitions of one partition, complete lines in one cycle
+    static task automatic run_line_order();
+      int     r [8];
+      int     r2 [8];
+      int     w0;
+      int     gap;
+      int     worst;
+      int     lower_first;
+      int     pairs;
+      beat_t  b;
+      start_up();
+      program_bases(1'b0);
+      subset.delete();
+      for (int h = 0; h < 8; h++) begin
+        r[h]  = 128 * h + pick(64);
+        r2[h] = 128 * h + 64 + pick(64);
+        subset.push_back(r[h]);
+        subset.push_back(r2[h]);
+      end
+      program_list(subset, 4000);
+      for (int i = 0; i < 1024; i++)
+        plan_n[i] = 0;
+      slave_ready(100, 100, 100, 3);
+      enable_stream();
+      w_watch     = 1'b1;
+      worst       = 0;
+      lower_first = 0;
+      pairs       = 0;
+
+      // both hit, both miss, one of each
+      for (int pass = 0; pass < 3; pass++) begin
+        for (int h1 = 0; h1 < 8; h1++)
+          for (int h2 = h1 + 1; h2 < 8; h2++) begin
+            if (pass == 0) begin
+              bring_to_slot(r[h1], 0);
+              bring_to_slot(r[h2], 0);
+            end
+            if (pass != 0) begin
+              bring_to_slot(r2[h1], 3);
+              bring_to_slot(r2[h2], 3);
+              queue_rows((pass == 1) ? '{r2[h1], r2[h2]} : '{r2[h1]}, 1'b0);
+            end
+            bring_to_slot(r[h1], 3);
+            bring_to_slot(r[h2], 3);
+            wait_stream_empty(2000);
+            wait_lines_out(500);
+            wait_clocks(30);
+            w0 = w_radix.size();
+            beat_q.push_back(pair_beat_of(r[h1], r[h2], 1'b0));
+            plan_n[r[h1]] = 0;
+            plan_n[r[h2]] = 0;
+            wait_w_count(w0 + 2, 200, $sformatf("partitions %0d and %0d", h1, h2));
+            if (w_radix.size() >= w0 + 2) begin
+              if (!((w_radix[w0] == r[h1] && w_radix[w0 + 1] == r[h2]) || (w_radix[w0] == r[h2] && w_radix[w0 + 1] == r[h1])))
+                error($sformatf("partitions %0d and %0d: W beats of %0d and %0d, expected %0d and %0d",
+                                h1, h2, w_radix[w0], w_radix[w0 + 1], r[h1], r[h2]));
+              gap = int'(w_cycle[w0 + 1] - w_cycle[w0]);
+              if (gap > worst) worst = gap;
+              if (gap > 2)
+                error($sformatf("partitions %0d and %0d: second W beat %0d cycles after the first, expected at most 2", h1, h2, gap));
+              if (w_radix[w0] == r[h1]) lower_first++;
+              pairs++;
+            end
+          end
+      end
+      $display("lines of two partitions in one cycle: lower partition first in %0d of %0d, largest gap %0d", lower_first, pairs, worst);
+
+      // in one partition the lower row of the beat goes first
+      for (int k = 0; k < 16; k++) begin
+        int h;
+        int a;
+        int c;
+        h = k % 8;
+        a = (k < 8) ? r[h] : r2[h];
+        c = (k < 8) ? r2[h] : r[h];
+        bring_to_slot(a, 3);
+        bring_to_slot(c, 3);
+        wait_stream_empty(2000);
+        wait_lines_out(500);
+        wait_clocks(30);
+        w0 = w_radix.size();
+        beat_q.push_back(pair_beat_of(a, c, 1'b1));
+        plan_n[a] = 0;
+        plan_n[c] = 0;
+        wait_w_count(w0 + 2, 200, $sformatf("partition %0d", h));
+        if (w_radix.size() >= w0 + 2 && (w_radix[w0] != a || w_radix[w0 + 1] != c))
+          error($sformatf("partition %0d: lines of %0d (lower row) and %0d completed in one beat left as %0d, %0d",
+                          h, a, c, w_radix[w0], w_radix[w0 + 1]));
+      end
+      w_watch = 1'b0;
+      end_relation(20000);
+      check_counters("line order");
+      clear_flush_done(1'b1);
+    endtask
+
+    // a beat with tlast offered while a flush runs or is not yet cleared, and while a line
+    // waits at its limit
+    static task automatic run_last_beat();
+      int          rows [$];
+      int          more [$];
+      int          r;
+      int          h;
+      longint      b0;
+      start_cases(8);
+
+      // the next relation's last beat waits behind the flush of this one
+      for (int i = 0; i < 30; i++)
+        rows.push_back(subset[pick(subset.size())]);
+      for (int i = 0; i < 9; i++)
+        more.push_back(subset[pick(subset.size())]);
+      b0 = beats_accepted;
+      queue_rows(rows, 1'b1);
+      queue_rows(more, 1'b1);
+      while (beats_accepted < b0 + 8)
+        wait_clocks(1);
+      wait_flush_done(20000);
+      wait_clocks(100);
+      if (beats_accepted != b0 + 8)
+        error($sformatf("%0d beats of the next relation taken before FLUSH_DONE was cleared", beats_accepted - b0 - 8));
+      check_counters("first relation alone");
+      check_entry(rows[0]);
+      clear_flush_done(1'b0);
+      wait_stream_empty(1000);
+      wait_flush_done(20000);
+      check_entry(more[0]);
+      clear_flush_done(1'b1);
+
+      // a last beat waits behind a flush that CTRL.FLUSH started
+      rows.delete();
+      for (int i = 0; i < 10; i++)
+        rows.push_back(subset[pick(subset.size())]);
+      queue_rows(rows, 1'b0);
+      wait_stream_empty(1000);
+      b0 = beats_accepted;
+      flush_unknown = 1'b1;
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_FLUSH);
+      queue_rows(more, 1'b1);
+      wait_flush_done(20000);
+      wait_clocks(100);
+      if (beats_accepted != b0)
+        error("a beat was taken during the flush that CTRL.FLUSH started");
+      check_entry(rows[0]);
+      clear_flush_done(1'b0);
+      wait_stream_empty(1000);
+      wait_flush_done(20000);
+      clear_flush_done(1'b1);
+
+      // CTRL.FLUSH pending and a last beat waiting when FLUSH_DONE is cleared: the empty relation first
+      queue_rows(rows, 1'b1);
+      wait_stream_empty(1000);
+      wait_flush_done(20000);
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_FLUSH);
+      b0 = beats_accepted;
+      queue_rows(more, 1'b1);
+      wait_clocks(50);
+      clear_flush_done(1'b0);
+      model_flush();
+      wait_flush_done(20000);
+      wait_clocks(50);
+      if (beats_accepted != b0)
+        error("the waiting last beat was taken ahead of the pending CTRL.FLUSH");
+      reg_expect(REG_CTRL, CTRL_ENABLE, 32'h3, "CTRL after the pending flush was taken");
+      check_entry(more[0]);
+      clear_flush_done(1'b0);
+      wait_stream_empty(1000);
+      wait_flush_done(20000);
+      clear_flush_done(1'b1);
+
+      // last beat while a line waits at its limit: the full line, then the partial one
+      h = pick(8);
+      r = subset[8 * h];
+      for (int variant = 0; variant < 3; variant++) begin
+        program_fresh(r, (variant == 1) ? 2 : 1);
+        rows.delete();
+        repeat ((variant == 1) ? 11 : 10)
+          rows.push_back(r);
+        if (variant == 2)
+          for (int i = 0; i < 42 * 4; i++)
+            rows.push_back(subset[8 * h + 1 + i % 7]);
+        for (int i = 0; i < 11; i++)
+          rows.push_back(subset[pick(subset.size())]);
+        for (int i = 0; i < rows.size(); i++)
+          if (rows[i] == r && i >= ((variant == 1) ? 11 : 10))
+            rows[i] = subset[8 * ((h + 1) % 8)];
+        b0 = beats_accepted;
+        queue_rows(rows, 1'b1);
+        if (variant == 2) begin
+          // the waiting partition fills its queue and stops the stream with the last beat outside
+          wait_clocks(800);
+          if (stream_empty())
+            error("the last beat was taken while the waiting partition held the stream");
+        end else begin
+          wait_stream_empty(2000);
+        end
+        poll_region_full(r, 5000);
+        poll_not_done(400, "while a line waits at its limit after the last beat");
+        for (int k = 0; k < 1024; k++)
+          if ((k >> 7) != h && exp_q[k].size() != 0)
+            error($sformatf("radix partition %0d of another partition still waits while %0d is full", k, r));
+        program_entry(r, off_m[r], lim_m[r] + 32'd4);
+        wait_stream_empty(5000);
+        wait_flush_done(20000);
+        check_entry(r);
+        reg_write(REG_STATUS, ST_REGION_FULL);
+        clear_flush_done(1'b1);
+      end
+      check_counters("last beats");
+    endtask
+
+    // the limit raised while a line waits at it
+    static task automatic run_limit_raise();
+      int          h;
+      int          r;
+      int          r2;
+      int          w0;
+      logic [31:0] offset;
+      logic [31:0] limit;
+      logic [31:0] tail;
+      logic [31:0] fi;
+      longint      answered;
+      start_cases(2);
+      w_watch = 1'b1;
+      h  = pick(8);
+      r  = subset[2 * h];
+      r2 = subset[2 * h + 1];
+      program_fresh(r, 2);
+
+      // two lines leave, the third waits, and lines of r2 queue behind it
+      queue_rows('{r, r, r, r, r, r, r, r, r, r, r, r}, 1'b0);
+      wait_stream_empty(1000);
+      poll_region_full(r, 2000);
+      w0 = w_radix.size();
+      queue_rows('{r2, r2, r2, r2, r2, r2, r2, r2}, 1'b0);
+      wait_stream_empty(1000);
+      wait_clocks(200);
+      if (w_radix.size() != w0)
+        error($sformatf("%0d lines of partition %0d left while the head of its queue waits", w_radix.size() - w0, h));
+
+      // nothing drains while the line waits, so the entry reads exact
+      read_entry(r, offset, limit, tail);
+      if (offset != off_m[r] || limit != lim_m[r])
+        error($sformatf("waiting entry %0d reads %h %h, expected %h %h", r, offset, limit, off_m[r], lim_m[r]));
+
+      // the limit alone raised by one over the offset just read: the line leaves at that offset
+      reg_write(REG_TBL_LIMIT, limit + 32'd1);
+      lim_m[r] = limit + 32'd1;
+      model_issue(r);
+      reg_write(REG_TBL_CMD, CMD_WRITE);
+      answered = cycle;
+      wait_w_count(w0 + 3, 500, "after the limit was raised");
+      if (w_radix.size() >= w0 + 3) begin
+        if (w_radix[w0] != r || w_radix[w0 + 1] != r2 || w_radix[w0 + 2] != r2)
+          error($sformatf("after the limit was raised: lines of %0d, %0d, %0d, expected %0d first and then %0d twice",
+                          w_radix[w0], w_radix[w0 + 1], w_radix[w0 + 2], r, r2));
+        if (w_cycle[w0] > answered)
+          error($sformatf("the released line left %0d cycles after the table write completed", w_cycle[w0] - answered));
+      end
+      reg_write(REG_STATUS, ST_REGION_FULL);
+      wait_clocks(20);
+      reg_expect(REG_STATUS, 32'h0, ST_REGION_FULL, "REGION_FULL with no line waiting");
+
+      // the next line waits at the raised limit, then a new range takes it
+      queue_rows('{r, r, r, r}, 1'b0);
+      wait_stream_empty(1000);
+      poll_region_full(r, 2000);
+      reg_read(REG_FULL_INDEX, fi);
+      if (fi[9:0] != r[9:0])
+        error($sformatf("FULL_INDEX reads %0d, expected %0d", fi[9:0], r));
+      program_fresh(r, 3);
+      wait_lines_out(500);
+      check_entry(r);
+
+      // A lower or equal limit releases nothing, one more line releases exactly one. The third
+      // line's rows wait in the partition until the first line has left.
+      program_entry(r, off_m[r], off_m[r]);
+      w0 = w_radix.size();
+      queue_rows('{r, r, r, r, r, r, r, r, r, r, r, r}, 1'b0);
+      wait_clocks(200);
+      program_entry(r, off_m[r], lim_m[r] - 32'd1);
+      program_entry(r, off_m[r], off_m[r]);
+      wait_clocks(100);
+      if (w_radix.size() != w0)
+        error("a line left at a limit that was lowered or kept");
+      program_entry(r, off_m[r], off_m[r] + 32'd1);
+      wait_w_count(w0 + 1, 500, "one more line");
+      wait_clocks(100);
+      if (w_radix.size() != w0 + 1)
+        error($sformatf("%0d lines left when the limit was raised by one", w_radix.size() - w0));
+      reg_write(REG_STATUS, ST_REGION_FULL);
+      wait_clocks(20);
+      reg_expect(REG_STATUS, ST_REGION_FULL, ST_REGION_FULL, "REGION_FULL while the last line still waits");
+      program_entry(r, off_m[r], off_m[r] + 32'd100);
+      wait_lines_out(500);
+
+      w_watch = 1'b0;
+      end_relation(20000);
+      check_counters("limit raised");
+      check_entry(r);
+      reg_write(REG_STATUS, ST_REGION_FULL);
+      clear_flush_done(1'b1);
+    endtask
+
+    // beats offered from the last beat until FLUSH_DONE is cleared
+    static task automatic run_flush_hold();
+      longint      b0;
+      longint      t0;
+      start_cases(4);
+      gen_mode = GEN_SUBSET;
+
+      for (int rel = 0; rel < 4; rel++) begin
+        // the next beats stand at the port, with keep errors and empty slots, from the last beat on
+        keep_err_pct = 10;
+        empty_pct    = 10;
+        gen_last     = 1'b1;
+        gen_left     = 20 + pick(40);
+        while (gen_left != 0)
+          wait_clocks(1);
+        gen_last     = 1'b0;
+        gen_left     = 1 << 30;
+        wait_flush_done(20000);
+        b0 = beats_accepted;
+        wait_clocks(200 + pick(200));
+        if (beats_accepted != b0)
+          error($sformatf("relation %0d: %0d beats taken before FLUSH_DONE was cleared", rel, beats_accepted - b0));
+        check_counters($sformatf("relation %0d held", rel));
+        check_entry(subset[pick(subset.size())]);
+
+        // clearing FLUSH_DONE lets the waiting beat in before the write completes
+        clear_flush_done(1'b0);
+        if (beats_accepted == b0)
+          error($sformatf("relation %0d: no beat taken by the time the clear of FLUSH_DONE completed", rel));
+        wait_clocks(20);
+        gen_left = 0;
+        keep_err_pct = 0;
+        empty_pct    = 0;
+        wait_stream_empty(1000);
+      end
+
+      // CTRL.FLUSH with the stream running: nothing enters from FLUSH_DONE until it is cleared
+      gen_left = 1 << 30;
+      wait_clocks(300);
+      flush_unknown = 1'b1;
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_FLUSH);
+      wait_flush_done(20000);
+      b0 = beats_accepted;
+      wait_clocks(300);
+      if (beats_accepted != b0)
+        error("beats taken after a requested flush, before FLUSH_DONE was cleared");
+      clear_flush_done(1'b0);
+      wait_clocks(50);
+      gen_left = 0;
+      wait_stream_empty(1000);
+
+      // tready rises after the clear without a beat offered
+      end_relation(20000);
+      clear_flush_done(1'b0);
+      t0 = cycle;
+      while (!s_axis_tready && cycle - t0 < 100)
+        wait_clocks(1);
+      if (!s_axis_tready)
+        error("s_axis_tready low 100 cycles after FLUSH_DONE was cleared, with tvalid low");
+      end_relation(20000);
+      check_counters("held beats");
+      clear_flush_done(1'b1);
+    endtask
+
     // SELF CHECK
     static task automatic self_check();
       logic [31:0] c;
@@ -2826,6 +3511,13 @@ module hpe_tb;
     prev_w       <= {m_axi_wdata, m_axi_wstrb};
   end
 
+  // W beats in port order, for the cases that compare lines of different radix partitions
+  always @(posedge clk)
+    if (w_watch && m_axi_wvalid && m_axi_wready) begin
+      w_radix.push_back(int'(bench::radix_of(m_axi_wdata[63:0])));
+      w_cycle.push_back(cycle);
+    end
+
   // m_axi_bready rises at a fixed clk edge after rst_n rises
   always @(negedge clk) begin
     if (!rst_n) begin
@@ -2894,6 +3586,12 @@ module hpe_tb;
       "reset_apb":  bench::run_reset_apb();
       "reset_both": bench::run_reset_both();
       "stress":     bench::run_stress();
+      "table_write":  bench::run_table_write();
+      "reset_access": bench::run_reset_access();
+      "line_order":   bench::run_line_order();
+      "last_beat":    bench::run_last_beat();
+      "limit_raise":  bench::run_limit_raise();
+      "flush_hold":   bench::run_flush_hold();
       default:      bench::error($sformatf("unknown test %s", test_name));
     endcase
     bench::final_checks();
