@@ -15,7 +15,11 @@ Bench runs are named by the testbench's ``+test=NAME`` plusarg (``workload``,
 ``two_row``, ``latency``, ``pairs``, ``hazards``, ``axi``, ``region``,
 ``flush``, ``stress``, ``reset_core``, ``reset_apb`` and ``reset_both``), and
 flow runs by level and stage. Every run checks each AXI write against the
-testbench's scoreboard.
+testbench's scoreboard. A second bench of the same testbench, listed in the
+top's sign-off configuration, holds the runs of the cases where requests meet
+(``table_write``, ``reset_access``, ``line_order``, ``last_beat``,
+``limit_raise`` and ``flush_hold``). The HPE ports and registers document names
+them against their outcomes (Where requests meet, and Resets).
 
 Findings of the plan review
 ---------------------------

@@ -238,42 +238,77 @@ bridge at once, without reaching a register.
 Where requests meet
 -------------------
 
-=====================================================  =============================================================================
-case                                                   outcome
-=====================================================  =============================================================================
-``TBL_CMD`` read against drains of the same entry      The read returns the entry at the table cycle it takes, including all
-                                                       drains issued before. Which drains come before it is free.
-``TBL_CMD`` write against drains of the same entry     The write replaces offset and limit in the SRAM and in the write-back
-                                                       register, also while it is being filled, in one table cycle. The evict
-                                                       register is always written back before the write takes the port.
-                                                       A drain in the same cycle comes before it. Each line is written at an
-                                                       offset from before the write or counted from the written offset, and which
-                                                       lines fall on which side is free. To move a region safely, software rewrites
-                                                       an entry when none of its lines is in flight (after a flush).
-``TBL_CMD`` write to an entry with a waiting line      The line rechecks against the written values in the next cycle and goes out
-                                                       at the written offset if it is below the written limit.
-write-back register against table writes               The register is a copy and a table write updates it, so no drain uses a
-                                                       value older than the last write, also across relations.
-``SEED`` or ``RADIX_SHIFT`` written, rows in flight    Refused with ``pslverr``, because ``IDLE`` is 0. A write taken while
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where the order is free, it says what holds either way. The last
+column names the runs of the testbench that check the outcome, as the sign-off
+names them (``test=NAME``). Accesses around a reset are in Resets (After a
+reset).
+
+=====================================================  =============================================================================  ========================
+case                                                   outcome                                                                        runs
+=====================================================  =============================================================================  ========================
+``TBL_CMD`` read against drains of the same entry      The read returns the entry at the table cycle it takes, including all          ``test=stress``,
+                                                       drains issued before. Which drains come before it is free.                     ``test=table_write``
+``TBL_CMD`` write to the entry that the write-back     The write replaces offset and limit in the SRAM and in the write-back          ``test=table_write``
+register holds                                         register in one table cycle, also while the register is being filled. Drains
+                                                       that the register holds and has not written back are dropped. The evict
+                                                       register is always written back before the write takes the port. The entry
+                                                       then reads back as written, the next line goes out at the written offset, and
+                                                       an eviction later writes the entry back advanced by the lines since.
+``TBL_CMD`` write against drains of the same entry     A drain in the same table cycle comes before the write. Each line is written   ``test=table_write``
+                                                       at an offset counted on from before the write or from the written offset,
+                                                       and all lines of the first kind come first. Which lines fall on which side is
+                                                       free. To move a region safely, software rewrites an entry when none of its
+                                                       lines is in flight (after a flush).
+``TBL_CMD`` write to an entry with a waiting line      The line rechecks against the written values in the next cycle and goes out    ``test=region``,
+                                                       at the written offset if that is below the written limit. The lines queued     ``test=limit_raise``
+                                                       behind it in its partition follow in their order. A limit at or below the
+                                                       offset releases nothing, and a limit one line higher releases exactly one.
+                                                       No line of the partition drains while one waits, so an entry read with
+                                                       ``TBL_CMD`` 1 stays exact, and software can raise the limit alone by writing
+                                                       back the offset it has read. With the AXI port ready, the released line is
+                                                       written before the ``TBL_CMD`` transfer completes.
+write-back register against table writes               The register is a copy and a table write updates it, so no drain uses a        ``test=flush``,
+                                                       value older than the last write, also across relations.                        ``test=table_write``
+``SEED`` or ``RADIX_SHIFT`` written, rows in flight    Refused with ``pslverr``, because ``IDLE`` is 0. A write taken while           ``test=flush``
                                                        ``IDLE`` is 1 applies to all beats accepted from that core edge on.
-``REGION_BASE`` written with lines in flight           Refused with ``pslverr`` in the same way.
-flush against traffic                                  Rows accepted up to and including the last beat belong to the relation.
-                                                       ``tready`` is low from then until ``FLUSH_DONE`` is cleared, so no row of the
-                                                       next relation enters before software has seen the flush end.
-``CTRL.FLUSH`` against a beat on the stream            The inserted beat takes a cycle in which no beat is accepted. Beats before it
-                                                       belong to the relation, beats after it to the next one.
-``CTRL.FLUSH`` during a flush                          The request waits until ``FLUSH_DONE`` is cleared and then flushes an empty
-                                                       relation, which writes nothing and sets all tail counts to 0.
-flush against region full                              ``FLUSH_DONE`` waits until all waiting lines have been written. A partial
-                                                       line is written after the full lines of its radix partition.
-two rows of one beat to one radix partition            The lower row number takes the lower slot. If it fills slot 3, the other
+``REGION_BASE`` written with lines in flight           Refused with ``pslverr`` in the same way.                                      ``test=flush``
+beats offered before a flush is acknowledged           ``tready`` is low from the cycle after the beat with ``tlast`` is accepted,    ``test=axi``,
+                                                       or the empty beat inserted, until software clears ``FLUSH_DONE``, with         ``test=flush_hold``
+                                                       ``tvalid`` high or low. No beat is taken in that time, and none counts in
+                                                       ``ROW_COUNT`` or ``KEEP_COUNT``, so the tail counts and counters read before
+                                                       the clear belong to the flushed relation alone. ``tready`` rises in the cycle
+                                                       after the clear reaches the core, so a waiting beat is accepted before the
+                                                       clearing APB write completes.
+beat with ``tlast`` offered during a flush             The beat waits like any other until ``FLUSH_DONE`` is cleared. It is then      ``test=last_beat``
+                                                       accepted and ends the next relation, which is flushed on its own. When a
+                                                       ``CTRL.FLUSH`` request is pending at the clear, its empty beat goes first,
+                                                       and the offered beat waits for the next clear.
+beat with ``tlast`` offered while a line waits at      The beat is accepted while the stream runs, and the flush walks all            ``test=region``,
+its limit                                              partitions. ``FLUSH_DONE`` waits until all waiting lines have been written,    ``test=last_beat``
+                                                       which needs a higher limit from software. Lines of other partitions are
+                                                       written meanwhile. A partial line is written after the full lines of its
+                                                       radix partition and waits at the limit like them. When the waiting partition
+                                                       has already stopped the stream, the beat waits at the port until the limit is
+                                                       raised.
+``CTRL.FLUSH`` against a beat on the stream            The inserted beat takes a cycle in which no beat is accepted. Beats before it  ``test=flush``,
+                                                       belong to the relation, beats after it to the next one.                        ``test=stress``
+``CTRL.FLUSH`` during a flush                          The request waits until ``FLUSH_DONE`` is cleared and then flushes an empty    ``test=flush``,
+                                                       relation, which writes nothing and sets all tail counts to 0.                  ``test=last_beat``
+two rows of one beat to one radix partition            The lower row number takes the lower slot. If it fills slot 3, the other       ``test=pairs``
                                                        starts the next line. Three or four rows behave the same over the two halves.
-AW against W                                           Either channel may lead by up to two lines. Both follow the same line order.
-B responses                                            One ID, in order. A response is not matched to a line, only counted.
-counter clear against an event                         The event may or may not be counted.
-``STATUS`` clear against a held condition              ``REGION_FULL`` sets again in the next cycle. The other bits stay clear
-                                                       until their next event.
-=====================================================  =============================================================================
+two partitions complete a line in the same cycle       The order of the two writes is free. Both are written at their own addresses,  ``test=line_order``
+                                                       AW and W in the same order. With ``awready`` and ``wready`` high and no
+                                                       other line in the way, the second W handshake comes one or two cycles after
+                                                       the first.
+two radix partitions of one partition complete a       The line completed by the lower row number of the beat is written first.       ``test=line_order``
+line with the same beat
+AW against W                                           Either channel may lead by up to two lines. Both follow the same line order.   ``test=axi``
+B responses                                            One ID, in order. A response is not matched to a line, only counted.           ``test=axi``
+counter clear against an event                         The event may or may not be counted.                                           none
+``STATUS`` clear against a held condition              ``REGION_FULL`` sets again in the next cycle. The other bits stay clear        ``test=region``,
+                                                       until their next event.                                                        ``test=limit_raise``
+=====================================================  =============================================================================  ========================
 
 Resets
 ------
@@ -289,10 +324,14 @@ FIFOs, tail counts, counters and registers, which take their reset values. The
 write-back register is dropped without being written back. The SRAM contents
 are kept, but table entries that drains have used since the last ``TBL_CMD``
 write are not exact, so software rewrites the table after a core reset. Neither
-side of the APB bridge is reset by ``rst_n``. A transfer in flight when the
-core enters reset, and any transfer that reaches the core while it is in reset,
-completes with ``pslverr`` and has no effect. ``rst_n`` is also the ARESETn of
-the stream and AXI neighbours.
+side of the APB bridge is reset by ``rst_n``. A transfer that reaches the core
+while it is in reset completes with ``pslverr``, reads 0 and has no effect. So
+does a transfer in flight when the core enters reset, except a ``TBL_CMD``
+write. The partition may already have written its SRAM when the reset reaches
+the bridge, so after ``pslverr`` on a ``TBL_CMD`` write caught by ``rst_n`` the
+entry holds either its old or the written values (order free). Software
+rewrites it with the rest of the table. ``rst_n`` is also the ARESETn of the
+stream and AXI neighbours.
 
 ``presetn`` alone
 ~~~~~~~~~~~~~~~~~
@@ -351,14 +390,22 @@ After a reset
 
 - After ``presetn`` rises, the ``pclk`` side leaves reset at its synchroniser's
   second edge. A transfer whose setup phase falls in that time is taken at its
-  first access-phase cycle after the release and completes normally with more
-  wait states. An access in the first cycle after ``presetn`` rises therefore
-  works.
-- After ``rst_n`` rises, the core leaves reset two ``clk`` edges later and the
-  partitions two edges after that. A request takes at least two ``clk`` edges
-  to cross into the core, so a transfer whose setup phase comes after ``rst_n``
-  rises completes normally, and the first access may be made in the first
-  ``pclk`` cycle after the release.
+  first access-phase cycle after the release and completes normally with one
+  more wait state. An access in the first cycle after ``presetn`` rises
+  therefore works, also when ``rst_n`` rises with it.
+- After ``rst_n`` rises, the core leaves reset at the second ``clk`` edge and
+  the partitions two edges after that. A transfer reaches the core at the
+  second ``clk`` edge after the ``pclk`` edge that ends its setup phase. It
+  completes normally when that ``pclk`` edge comes after ``rst_n`` rises, and
+  with ``pslverr`` and no effect when it comes more than one ``clk`` period
+  before. In between, either can happen. The first access may therefore be
+  made in the first ``pclk`` cycle after the release. A ``TBL_CMD`` that
+  reaches the core in its first cycle raises ``tbl_req`` at the edge at which
+  the partitions leave reset, and completes normally.
+- The runs ``test=reset_access``, ``test=reset_core``, ``test=reset_apb`` and
+  ``test=reset_both`` check the accesses inside each reset and in the first
+  cycle after it, and ``test=reset_access`` sweeps the release of ``rst_n``
+  across the end of a setup phase.
 - ``m_axi_bready`` first goes high after the third rising ``clk`` edge after
   ``rst_n`` rises, for a release away from a clock edge. The testbench checks
   this edge after every core reset.

@@ -899,8 +899,9 @@ data, strobes), the tail counts after each flush, the keep-error count and the
 rate bound of the split rule. The self-checking top-level testbench is written
 from the HPE ports and registers document, independently of the RTL, and checks
 each write against its own scoreboard. Its runs are listed against the cases
-they cover in the HPE design review. The partition is tested where it stands,
-through the top.
+they cover in the HPE design review, and the runs for the cases where requests
+meet against their outcomes in the HPE ports and registers document (Where
+requests meet). The partition is tested where it stands, through the top.
 
 The model reads stream files from ``tests/cases``, one command per line, with
 ``#`` starting a comment and numbers in hexadecimal except the shift and the

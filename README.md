@@ -249,7 +249,7 @@ stage's flush-issue flag (the flush completion also needs every partition's
 | `doc/` | specification, interface, integration notes, design review table |
 | `model/` | Python reference model |
 | `rtl/`, `models/` | RTL, and the own simulation models of both SRAMs |
-| `tb/` | top-level testbench (twelve runs) |
+| `tb/` | top-level testbench (twelve runs, and six more for the cases where requests meet, run as a second bench from `signoff/hpe_top.toml`) |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/`, `scripts/` | synthesis settings, floorplan, power grid, scan, placement and later stages, own checks |
 | `signoff/` | sign-off configurations and the locked limits |
