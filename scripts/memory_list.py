@@ -6,11 +6,13 @@ import re
 import sys
 
 WITHDRAWN = {"fakeram_256x128"}  # withdrawn by the memory release
+REQUIRED = ("fakeram_256x64", "fakeram7_128x64")  # HPE_PART_MEMORIES in flow/common.mk
 
 
 def read_lef(path):
     text = open(path).read()
-    name = re.search(r"^MACRO\s+(\S+)", text, re.M).group(1)
+    macros = re.findall(r"^MACRO\s+(\S+)", text, re.M)
+    name = macros[0]
     width, height = (float(v) for v in re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text).groups())
     pins = {}
     for pin, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", text, re.M | re.S):
@@ -18,12 +20,13 @@ def read_lef(path):
         if use and use.group(1) in ("POWER", "GROUND"):
             continue
         pins[re.sub(r"\[\d+\]$", "", pin)] = re.search(r"DIRECTION\s+(\w+)", body).group(1).lower()
-    return {"name": name, "width_um": width, "height_um": height, "pins": pins}
+    return {"name": name, "macros": macros, "width_um": width, "height_um": height, "pins": pins}
 
 
 def read_lib(path):
     text = open(path).read()
-    name = re.search(r"^\s*cell\s*\(\s*(\S+?)\s*\)", text, re.M).group(1)
+    cells = re.findall(r"^\s*cell\s*\(\s*(\S+?)\s*\)", text, re.M)
+    name = cells[0]
     area = float(re.search(r"^\s*area\s*:\s*(\S+)\s*;", text, re.M).group(1))
     pins = {}
     for match in re.finditer(r"^\s*(?:pin|bus)\s*\(\s*(\w+)\s*\)\s*\{", text, re.M):
@@ -36,7 +39,7 @@ def read_lib(path):
             position += 1
         direction = re.search(r"direction\s*:\s*(\w+)", "".join(own))
         pins[match.group(1)] = direction.group(1).lower()
-    return {"name": name, "area_um2": area, "pins": pins}
+    return {"name": name, "cells": cells, "area_um2": area, "pins": pins}
 
 
 def main():
@@ -67,6 +70,8 @@ def main():
             errors.append(f"{name}: LEF names {lef['name']}, Liberty names {lib['name']}")
         if lef["pins"] != lib["pins"]:
             errors.append(f"{name}: LEF and Liberty signal pins differ")
+        for declared in sorted(WITHDRAWN & set(lef["macros"] + lib["cells"])):
+            errors.append(f"{name}: its views declare the withdrawn {declared}")
         memories.append({
             "name": name,
             "lef": lef_path,
@@ -76,6 +81,10 @@ def main():
             "area_um2": round(lef["width_um"] * lef["height_um"], 4),
             "pins": sorted(lef["pins"]),
         })
+    listed = {memory["name"] for memory in memories}
+    for name in REQUIRED:
+        if name not in listed:
+            errors.append(f"{name}: needed by the partition and not in the kit under {lef_dir}")
     if errors:
         for error in errors:
             print("memory_list: " + error, file=sys.stderr)
