@@ -213,6 +213,7 @@ runs again when the content of its inputs changes.
 | `make views-part` | the partition's LEF abstract, Liberty (slow, typical, fast, one corner per run) and netlist for the top |
 | `make place-top`, `cts-top`, `route-top`, `final-top` | `hpe_top` through placement, clock tree and hold, partition balance, global route with repair, hold repair at global route on the fast corner, detailed route, extraction, hold ECO (`TOP_ECO=0`, the default, keeps the route), final database and GDS |
 | `make check-floorplan-part` | the partition against the floorplan and scan targets (utilization window 52 to 60%, aspect at most 1.5) |
+| `make check-floorplan-top` | the top's floorplan and power grid (`build/hpe_top/pdn.odb`, on the partition's current views) against the specification: partition positions and orientations, 7.236 um channels, the 2 um keep-out, the edge and layer of every port group, the layers the partition blocks and those the top routes on |
 | `make check-scan-part`, `check-scan-top` | a scan shift simulation through every chain of each level |
 | `make check-xprop` | a four-state Icarus run in which no control output is unknown after reset |
 | `make check-slvt`, `check-channels` | SLVT share per level and overall, top channel widths |
