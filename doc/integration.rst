@@ -13,23 +13,52 @@ These notes cover what the chip needs around the macro.
 Hand-off views
 --------------
 
-The Makefile builds each view from the signed-off databases of the top and the
-partition. None of them is kept in the repository.
+``make handoff`` writes the views of both levels into ``build/handoff`` from
+the final files of the runs of record. It runs no flow stage, and it stops if a
+final file is missing. The runs are named on the command line, for example
+``make handoff HANDOFF_RUN_PART=part-final-7 HANDOFF_RUN_TOP=top-final-5``,
+and ``manifest.csv`` lists each view with its level, corner or mode, run,
+commit, source file, size and SHA-256. ``make check-handoff`` reads the views
+back as integration would and ends with PASS or FAIL. None of the views is kept
+in the repository.
 
-=========  ======================================================================
-view       contents
-=========  ======================================================================
-GDS        ``hpe_top`` with the eight ``hpe_part`` instances merged in
-LEF        abstract of ``hpe_top``, signal pins on M4 to M7, power on M9
-Liberty    timing model of ``hpe_top`` at the slow corner (SS, 0.63 V, 100 C) and
-           at the fast corner (FF) for hold, in the ``func`` and ``shift`` modes
-netlist    Verilog of ``hpe_top`` and ``hpe_part``, with power pins
-SPEF       extracted parasitics of the top and of the partition
-SDC        constraints of ``hpe_top`` by mode, ``func`` and ``shift``
-=========  ======================================================================
+==============================================  ===================================
+view                                            contents
+==============================================  ===================================
+``hpe_top.gds``                                 ``hpe_top`` with the eight
+                                                ``hpe_part`` instances merged in
+``hpe_top.lef``                                 abstract: signal pins as placed, an
+                                                obstruction over the outline on M1
+                                                to M7, and ``VDD`` and ``VSS`` pins
+                                                on the M8 and M9 straps
+``hpe_top_SS.lib``, ``_TT.lib``, ``_FF.lib``    timing model in the ``func`` mode,
+                                                one corner each
+``hpe_top.v``, ``hpe_top.pg.v``                 netlist without and with supply
+                                                connections
+``hpe_top.spef``                                parasitics of the routed top, for
+                                                every corner
+``hpe_top_func.sdc``, ``hpe_top_shift.sdc``     constraints of each mode
+``hpe_part.*``                                  the same views of the partition,
+                                                whose abstract has its supply pins
+                                                on M6
+==============================================  ===================================
 
-The SRAM Liberty views of the kit are typical only and carry a 10% derate, so
-the Liberty model's timing is an estimate where it rests on them.
+The corners are those of the ASAP7 Liberty (SS at 0.63 V and 100 C, TT at
+0.70 V and 25 C, FF at 0.77 V and 0 C). The kit has one set of extraction
+rules, so one SPEF serves all three. Times are in ps and loads in fF.
+
+Each Liberty model is written in an OpenROAD session of its own corner, with
+the routed parasitics and the SDC of the ``func`` mode without its
+``set_driving_cell``. Every arc therefore starts at the pin, and the chip
+times its own drivers. The model of the top reads the partition's model of the
+same corner for its eight blocks. A model's area is the outline's, as in the
+LEF, and ``VDD`` and ``VSS`` are ``pg_pin`` groups. The SRAM Liberty views of
+the kit are typical only and carry a 10% derate, so the model's timing is an
+estimate where it rests on them.
+
+The SDC of each mode is the project's SDC as OpenSTA writes it back on the
+final database at SS. Port budgets count from the register nearest the mean
+clock arrival at SS, which the SDC names with ``-reference_pin``.
 
 Clocks
 ------
@@ -125,8 +154,8 @@ shift. It must be held low in functional operation. The modes are ``func`` and
 Pins and outline
 ----------------
 
-The outline is 511.164 x 419.580 um, from the partition outline and the spine
-height (first top placement, ``top-place-2``).
+The outline is 511.164 x 429.300 um, from the partition outline and the spine
+height.
 
 =======  ==============================================  ========  ==========================================
 edge     pins                                            layers    placement
@@ -142,5 +171,6 @@ west     ``apb_*`` (81), ``irq``, ``pclk``, ``presetn``  M4        the spine's w
 
 The macro routes signals on M1 to M7 and uses M8 and M9 for power. The chip's
 grid connects to the macro's M9 straps, and the macro's IR budget assumes a feed
-on a 40 um grid over the whole outline. The macro blocks all layers up to M9 for
-chip routing.
+on a 40 um grid over the whole outline. The abstract blocks M1 to M7 over the
+whole outline. On M8 and M9 it holds only the supply straps, which are its
+``VDD`` and ``VSS`` pins.

@@ -218,6 +218,7 @@ runs again when the content of its inputs changes.
 | `make check-slvt`, `check-channels` | SLVT share per level and overall, top channel widths |
 | `make check-flat` | flat timing: the top with eight partition copies and their SPEF, SS, TT and FF, func and shift, with insertion delay, skew and clock slew over the whole hierarchy |
 | `make check-withdrawn` | fails if `fakeram_256x128` is in any netlist, DEF or GDS under `build/` |
+| `make handoff`, `check-handoff` | the views of both levels for integration (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode) and a manifest in `build/handoff`, from the final files of the runs named by `HANDOFF_RUN_PART` and `HANDOFF_RUN_TOP`, and their read-back check (`flow/handoff.mk`) |
 | `make ci` | the landing checks below |
 | `make signoff` | every level to GDS, `signoff` on each level and every check above on the final databases; it goes on past a failing step and fails at the end (outside CI) |
 
