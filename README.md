@@ -301,6 +301,13 @@ stage's flush-issue flag (the flush completion also needs every partition's
   sign-off's parasitics, tried as a probe with a script change that is not
   in the repository, reached -31.5 ps and met hold at FF
   (`runs/part-route-7.rst`).
+- Partition views: `views-part` reads the SPEF after the SDC, and the nets
+  at the partition's output ports then lose their wires (1.82 fF in place of
+  5.38 fF at `flush_done`). Every clock-to-output arc of the slow view the
+  top was built and signed off on is 12.0 to 16.8 ps early (median 14.1 ps
+  over 1,266 arcs at the smallest load) against the hand-off view, which
+  reads the SPEF first; at `flush_done` and 1.44 fF, 519.6 ps against
+  534.8 ps. The top has not been timed on the hand-off views.
 - Partition slew: 7 pins at SS. The ECO's `repair_design` reports no
   estimated parasitics (EST-0027) and judges slew on wire-load models, so
   it leaves them.
