@@ -219,6 +219,7 @@ runs again when the content of its inputs changes.
 | `make check-slvt`, `check-channels` | SLVT share per level and overall, top channel widths |
 | `make check-flat` | flat timing: the top with eight partition copies and their SPEF, SS, TT and FF, func and shift, with insertion delay, skew and clock slew over the whole hierarchy |
 | `make check-withdrawn` | fails if `fakeram_256x128` is in any netlist, DEF or GDS under `build/` |
+| `make handoff`, `check-handoff` | the views of both levels for integration (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode) and a manifest in `build/handoff`, from the final files of the runs named by `HANDOFF_RUN_PART` and `HANDOFF_RUN_TOP`, and their read-back check (`flow/handoff.mk`) |
 | `make ci` | the landing checks below |
 | `make signoff` | every level to GDS, `signoff` on each level and every check above on the final databases; it goes on past a failing step and fails at the end (outside CI) |
 
@@ -301,6 +302,13 @@ stage's flush-issue flag (the flush completion also needs every partition's
   sign-off's parasitics, tried as a probe with a script change that is not
   in the repository, reached -31.5 ps and met hold at FF
   (`runs/part-route-7.rst`).
+- Partition views: `views-part` reads the SPEF after the SDC, and the nets
+  at the partition's output ports then lose their wires (1.82 fF in place of
+  5.38 fF at `flush_done`). Every clock-to-output arc of the slow view the
+  top was built and signed off on is 12.0 to 16.8 ps early (median 14.1 ps
+  over 1,266 arcs at the smallest load) against the hand-off view, which
+  reads the SPEF first; at `flush_done` and 1.44 fF, 519.6 ps against
+  534.8 ps. The top has not been timed on the hand-off views.
 - Partition slew: 7 pins at SS. The ECO's `repair_design` reports no
   estimated parasitics (EST-0027) and judges slew on wire-load models, so
   it leaves them.
