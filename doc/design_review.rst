@@ -121,8 +121,8 @@ Findings of the plan review
        1,160.
      - medium
      - Stream input register and AXI output stage under their pins. The spine
-       is derived from 1,436 wires, with the scan and table wires counted, at
-       56.16 um.
+       is derived from 1,436 wires, with the scan and table wires counted and
+       the buses filling at most 85% of the tracks, at 65.88 um.
      - top global route, overflow
    * - DR-11
      - The partition outline left out taps, SRAM hold buffers and growth to

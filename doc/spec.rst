@@ -732,8 +732,14 @@ and the top global route will show whether it fits.
 
 M4 and M6 give 20.8 and 15.6 horizontal tracks per um of height. Global
 routing holds back 25% of every layer, and the spine's straps take 14% of M6,
-which leaves 25.68 tracks per um. The 1,436 wires need 55.9 um, and we take
-56.16 um (208 rows).
+which leaves 25.68 tracks per um. The buses may fill only 85% of them, because
+the spine's own logic crosses the same cut. The 1,436 wires then need
+1,436 / (0.85 x 25.68) = 65.8 um, and we take 65.88 um (244 rows of 0.27 um).
+Four rows at each side of the spine are kept clear beside the partitions, so
+the spine's core is 63.72 um high. A spine sized for the bus wires alone,
+56.16 um (208 rows), overflowed at its centre cut, where M4 ran at 97% and M6
+at 91% of their derated capacity (trial global routes in the run record Top
+global route and clock balance, second pass).
 
 - The stream input register and the hash lanes sit under the stream pins, the
   rows in their own slices from west to east, and the broadcast register sits in
@@ -753,7 +759,7 @@ which leaves 25.68 tracks per um. The 1,436 wires need 55.9 um, and we take
   south-edge pin.
 
 The die is 3 x 129.6 + 122.364 = 511.164 um wide and
-2 x 181.71 + 56.16 = 419.58 um high. The edges are:
+2 x 181.71 + 65.88 = 429.30 um high. The edges are:
 
 - south, the stream pins on M7 over the middle two columns, in bit order from
   row 0 at the west, each row followed by its ``tkeep`` bits, with a 12 um gap at
