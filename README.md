@@ -248,7 +248,7 @@ stage's flush-issue flag (the flush completion also needs every partition's
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review table |
+| `doc/` | specification, interface, integration notes, design review table, [hand-off note](doc/handoff.rst) for chip integration (views, runs of record, measured figures) |
 | `model/` | Python reference model |
 | `rtl/`, `models/` | RTL, and the own simulation models of both SRAMs |
 | `tb/` | top-level testbench (twelve runs, and six more for the cases where requests meet, run as a second bench from `signoff/hpe_top.toml`) |
