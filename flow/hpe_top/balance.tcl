@@ -5,13 +5,11 @@ set_wire_rc -clock -layer M5
 source $::env(TOP_ROUTING)
 set_m7_pitch 0.068
 
-# PARTITION BALANCE ON ROUTED WIRES
-# The tree was balanced on placement estimates. In top-final-1 the routed
-# registers then came 160 ps after the partitions' flops (hold -160.9 ps at
-# SS), so the delay chains are set again on the global route's parasitics.
-# This runs in a session of its own: in top-groute-5, repair in the session
-# that had moved the chains stopped with EST-0104 (inconsistent parasitics
-# state), after a slack of -3,163 ps had been read on the same wires.
+# COLUMN BALANCE ON ROUTED WIRES
+# The chains were set on placement estimates. They are set again on the
+# global route's parasitics, in a session of its own: in top-groute-5, repair
+# in the session that had moved the chains stopped with EST-0104
+# (inconsistent parasitics state).
 global_route -allow_congestion -congestion_iterations 15 -verbose \
   -congestion_report_file $build/reports/balance_congestion.rpt
 estimate_parasitics -global_routing
@@ -31,8 +29,10 @@ set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
     if {[[$inst getMaster] getName] ne "hpe_part"} continue
     set inst
   }]]
-# 18.5 ps is a delay buffer's share at the fast corner, from the tree stage.
-balance_partitions $partitions -global_routing 18.5 balance
+balance_columns $partitions -global_routing balance
+set report [open $build/reports/balance_clock.rpt w]
+puts $report [column_report $partitions]
+close $report
 check_placement -verbose
 set_m7_pitch real
 save_stage balance

@@ -338,15 +338,14 @@ proc report_port_access {} {
   return [llength $beside]
 }
 
-# PARTITION BALANCE
+# COLUMN BALANCE
 # A partition's own tree is seen here only through the insertion delay of its
-# view (clock tree path), so its clk pin must lead the mean register arrival
-# by that much. The two trees scale differently between corners, so that a
-# branch balanced at the slow corner left the partitions 71 ps late at the
-# fast one. Delay buffers therefore go in front of whichever side brings the
-# worse of the two corners closest to zero, or come out of the other side's
-# chain where it has one. Each round measures what a buffer did in the round
-# before. Both corners must be loaded.
+# view (clock tree path), so its flops are clocked at the pin's arrival plus
+# that delay. Each column's chain of delay buffers, between its tap and its
+# spine registers, gains or loses BUFx4 until the registers' mean arrival
+# meets its partitions' flops at the worse of the two corners. Each round
+# measures what a buffer did in the round before. Both corners must be
+# loaded.
 proc view_insertion {corner} {
   set stream [open $::views/hpe_part_$corner.lib]
   set text [read $stream]
@@ -358,19 +357,14 @@ proc view_insertion {corner} {
   return [expr {($early + $late) / 2}]
 }
 
-proc partition_arrival {partitions corner} {
-  set total 0.0
-  foreach inst $partitions {
-    set vertex [lindex [[sta::find_pin [$inst getName]/clk] vertices] 0]
-    set total [expr {$total + [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]}]
+proc nearest_column {x column_xs} {
+  set best 0
+  foreach column_x $column_xs index {0 1 2 3} {
+    if {abs($x - $column_x) < abs($x - [lindex $column_xs $best])} {
+      set best $index
+    }
   }
-  return [expr {$total / [llength $partitions] * 1e12}]
-}
-
-# The mean is read first, because its search brings the arrivals up to date.
-proc partition_lag {partitions corner insertion} {
-  set mean [mean_clock_arrival clk $corner]
-  return [expr {[partition_arrival $partitions $corner] + $insertion - $mean}]
+  return $best
 }
 
 proc net_driver {net} {
@@ -382,43 +376,22 @@ proc net_driver {net} {
   return ""
 }
 
-proc is_delay_buffer {inst} {
-  return [string match clkdly_* [$inst getName]]
-}
-
-# The delay buffers ahead of the partition branch, nearest the branch first.
-proc partition_delay_chain {} {
+# The delay buffers of a column, from its tap down.
+proc column_chain {column} {
   set chain {}
-  set net [[[[ord::get_db_block] findInst clkpart_root] findITerm A] getNet]
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![is_delay_buffer $driver]} break
-    lappend chain $driver
-    set net [[$driver findITerm A] getNet]
-  }
-  return $chain
-}
-
-# The delay buffers ahead of the register tree, from the port down, and the
-# net that feeds the tree's roots.
-proc register_delay_chain {} {
-  set partition_chain [partition_delay_chain]
-  set chain {}
-  set net [[[ord::get_db_block] findBTerm clk] getNet]
+  set net [[[[ord::get_db_block] findInst clktap_$column] findITerm Y] getNet]
   while {1} {
     set next ""
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[is_delay_buffer $inst] && [lsearch -exact $partition_chain $inst] < 0} {
-        set next $inst
+      if {[$iterm isInputSignal] && [string match clkdly_${column}_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
       }
     }
     if {$next eq ""} break
     lappend chain $next
     set net [[$next findITerm Y] getNet]
   }
-  return [list $chain $net]
+  return $chain
 }
 
 # A delay buffer comes out: its loads move to its input net.
@@ -442,71 +415,99 @@ proc remove_delay_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
-proc iterm_pins {iterms} {
-  return [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+# Column of every partition and clk register, and each column's mean
+# register arrival and partition flop arrival at a corner, in ps.
+proc column_arrivals {partitions corner} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set column_xs {}
+  foreach column {0 1 2 3} {
+    lassign [[[lindex $partitions $column] findITerm clk] getAvgXY] found x y
+    lappend column_xs [expr {double($x) / $dbu}]
+  }
+  set insertion [view_insertion $corner]
+  set sums {0 {0.0 0} 1 {0.0 0} 2 {0.0 0} 3 {0.0 0}}
+  dict for {name arrival} [register_arrivals $corner] {
+    lassign [[$block findInst $name] getLocation] x y
+    set column [nearest_column [expr {double($x) / $dbu}] $column_xs]
+    lassign [dict get $sums $column] total count
+    dict set sums $column [list [expr {$total + $arrival}] [incr count]]
+  }
+  set found {}
+  foreach column {0 1 2 3} {
+    set flops {}
+    foreach row {0 4} {
+      set vertex [lindex [[sta::find_pin [[lindex $partitions [expr {$column + $row}]] getName]/clk] vertices] 0]
+      lappend flops [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk $corner] * 1e12 + $insertion}]
+    }
+    lassign [dict get $sums $column] total count
+    dict set found $column [list [expr {$total / $count}] [mean $flops]]
+  }
+  return $found
 }
 
 # parasitics: -placement, or -global_routing, where each round's edits are
 # routed incrementally before they are measured. stage names the log lines.
-proc balance_partitions {partitions parasitics fast_delay stage} {
-  set slow_insertion [view_insertion slow]
-  set fast_insertion [view_insertion fast]
-  set slow_delay 28.0
-  set stages 0
+proc balance_columns {partitions parasitics stage} {
+  set delays {0 {28.0 18.5} 1 {28.0 18.5} 2 {28.0 18.5} 3 {28.0 18.5}}
+  set last {}
   set added 0
   set removed 0
   set routed [expr {$parasitics eq "-global_routing"}]
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics $parasitics
-    set slow_lag [partition_lag $partitions slow $slow_insertion]
-    set fast_lag [partition_lag $partitions fast $fast_insertion]
-    if {$stages != 0} {
-      set slow_delay [expr {abs($slow_lag - $last_slow_lag) / abs($stages)}]
-      set fast_delay [expr {abs($fast_lag - $last_fast_lag) / abs($stages)}]
-    }
-    set last_slow_lag $slow_lag
-    set last_fast_lag $fast_lag
-    set stages 0
-    set best_error [expr {max(abs($slow_lag), abs($fast_lag))}]
-    for {set count -16} {$count <= 16} {incr count} {
-      set error [expr {max(abs($slow_lag + $count * $slow_delay), abs($fast_lag + $count * $fast_delay))}]
-      if {$error < $best_error - 1.0} {
-        set stages $count
-        set best_error $error
+    mean_clock_arrival clk slow
+    set slow [column_arrivals $partitions slow]
+    set fast [column_arrivals $partitions fast]
+    set edits {}
+    foreach column {0 1 2 3} {
+      lassign [dict get $slow $column] registers flops
+      set slow_lag [expr {$flops - $registers}]
+      lassign [dict get $fast $column] registers flops
+      set fast_lag [expr {$flops - $registers}]
+      lassign [dict get $delays $column] slow_delay fast_delay
+      if {[dict exists $last $column]} {
+        lassign [dict get $last $column] last_slow last_fast stages
+        if {$stages != 0 && abs($slow_lag - $last_slow) > 1.0} {
+          set slow_delay [expr {abs($slow_lag - $last_slow) / abs($stages)}]
+          set fast_delay [expr {abs($fast_lag - $last_fast) / abs($stages)}]
+          dict set delays $column [list $slow_delay $fast_delay]
+        }
+      }
+      set chain [column_chain $column]
+      set stages 0
+      set best_error [expr {max(abs($slow_lag), abs($fast_lag))}]
+      for {set count [expr {-[llength $chain]}]} {$count <= 16} {incr count} {
+        set error [expr {max(abs($slow_lag - $count * $slow_delay), abs($fast_lag - $count * $fast_delay))}]
+        if {$error < $best_error - 1.0} {
+          set stages $count
+          set best_error $error
+        }
+      }
+      dict set last $column [list $slow_lag $fast_lag $stages]
+      puts [format "%s: round %d, column %d, partitions %+.1f ps (slow) and %+.1f ps (fast) after its registers, chain of %d %+d" \
+        $stage $round $column $slow_lag $fast_lag [llength $chain] $stages]
+      if {$stages != 0} {
+        lappend edits $column $stages
       }
     }
-    puts [format "%s: balance round %d, partitions %+.1f ps (slow) and %+.1f ps (fast) from the registers, %+d delay stages of %.1f and %.1f ps" \
-      $stage $round $slow_lag $fast_lag $stages $slow_delay $fast_delay]
-    if {$stages == 0} break
+    if {![llength $edits]} break
+
     if {$routed} {
       global_route -start_incremental
     }
-    # stages > 0: the partitions are early, so the register chain loses a
-    # buffer or the partition branch gains one. stages < 0: the reverse.
-    for {set stage_index 0} {$stage_index < abs($stages)} {incr stage_index} {
-      lassign [register_delay_chain] register_chain register_net
-      set partition_chain [partition_delay_chain]
-      if {$stages > 0 && [llength $register_chain] > 0} {
-        remove_delay_buffer [lindex $register_chain end]
-        incr removed
-      } elseif {$stages < 0 && [llength $partition_chain] > 0} {
-        remove_delay_buffer [lindex $partition_chain 0]
-        incr removed
-      } else {
-        if {$stages > 0} {
-          set loads [get_pins clkpart_root/A]
+    foreach {column stages} $edits {
+      for {set index 0} {$index < abs($stages)} {incr index} {
+        set chain [column_chain $column]
+        if {$stages < 0} {
+          remove_delay_buffer [lindex $chain 0]
+          incr removed
         } else {
-          # The port's net also feeds the partition side.
-          set branch [concat [list [[ord::get_db_block] findInst clkpart_root]] $partition_chain]
-          set loads [iterm_pins [lmap iterm [$register_net getITerms] {
-            if {![$iterm isInputSignal] || [lsearch -exact $branch [$iterm getInst]] >= 0} continue
-            set iterm
-          }]]
+          set name clkdly_${column}_${stage}_$added
+          insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_pins clktap_$column/Y]] \
+            -load_pins [get_pins [[lindex $chain 0] getName]/A] -buffer_name $name -net_name ${name}_net
+          incr added
         }
-        set name clkdly_${stage}_${added}
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $loads 0]] \
-          -load_pins $loads -buffer_name ${name}_buf -net_name $name
-        incr added
       }
     }
     detailed_placement
@@ -514,7 +515,116 @@ proc balance_partitions {partitions parasitics fast_delay stage} {
       global_route -end_incremental -allow_congestion
     }
   }
-  puts "$stage: balance added $added and removed $removed delay buffers"
+  puts "$stage: column balance added $added and removed $removed delay buffers"
+}
+
+# UNGATED REGISTERS
+# Each column's ungated registers hang behind a chain of BUFx4 (clkflop_*),
+# which gains or loses stages until their mean arrival meets the mean of all
+# registers at the worse of the two corners.
+proc ungated_chain {column} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkflop_${column}_* [$inst getName]]} {
+      lappend chain $inst
+    }
+  }
+  set first ""
+  foreach inst $chain {
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver eq "" || ![string match clkflop_${column}_* [$driver getName]]} {
+      set first $inst
+    }
+  }
+  return [list $first [llength $chain]]
+}
+
+proc ungated_root {column} {
+  lassign [ungated_chain $column] inst
+  set net [[$inst findITerm Y] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clkflop_${column}_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    set net [[$next findITerm Y] getNet]
+  }
+  return $net
+}
+
+proc balance_ungated {parasitics stage} {
+  set added 0
+  set removed 0
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics $parasitics
+    set edits {}
+    foreach corner {slow fast} {
+      mean_clock_arrival clk $corner
+      set arrivals($corner) [register_arrivals $corner]
+      set target($corner) [mean [dict values $arrivals($corner)]]
+    }
+    foreach column {0 1 2 3} {
+      set sinks [downstream [ungated_root $column]]
+      foreach corner {slow fast} {
+        set times {}
+        foreach sink $sinks {
+          if {[dict exists $arrivals($corner) $sink]} {
+            lappend times [dict get $arrivals($corner) $sink]
+          }
+        }
+        set lag($corner) [expr {$target($corner) - [mean $times]}]
+      }
+      lassign [ungated_chain $column] first length
+      set stages 0
+      set best_error [expr {max(abs($lag(slow)), abs($lag(fast)))}]
+      for {set count [expr {-$length}]} {$count <= 8} {incr count} {
+        set error [expr {max(abs($lag(slow) - $count * 28.0), abs($lag(fast) - $count * 18.5))}]
+        if {$error < $best_error - 1.0} {
+          set stages $count
+          set best_error $error
+        }
+      }
+      puts [format "%s: round %d, column %d, %d ungated registers %+.1f ps (slow) and %+.1f ps (fast) before the mean, chain of %d %+d" \
+        $stage $round $column [llength $sinks] $lag(slow) $lag(fast) $length $stages]
+      if {$stages != 0} {
+        lappend edits $column $stages
+      }
+    }
+    if {![llength $edits]} break
+    foreach {column stages} $edits {
+      for {set index 0} {$index < abs($stages)} {incr index} {
+        lassign [ungated_chain $column] first
+        if {$stages < 0} {
+          remove_delay_buffer $first
+          incr removed
+        } else {
+          set name clkflop_${column}_${stage}_$added
+          insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_pins [$first getName]/A]] \
+            -load_pins [get_pins [$first getName]/A] -buffer_name $name -net_name ${name}_net
+          incr added
+        }
+      }
+    }
+    detailed_placement
+  }
+  puts "$stage: ungated balance added $added and removed $removed delay buffers"
+}
+
+proc column_report {partitions} {
+  set lines {}
+  foreach corner {slow fast} {
+    mean_clock_arrival clk $corner
+    set arrivals [column_arrivals $partitions $corner]
+    foreach column {0 1 2 3} {
+      lassign [dict get $arrivals $column] registers flops
+      lappend lines [format "%s column %d: registers %.1f ps, partition flops %.1f ps (insertion %.1f), difference %+.1f ps, chain %d" \
+        $corner $column $registers $flops [view_insertion $corner] [expr {$flops - $registers}] [llength [column_chain $column]]]
+    }
+  }
+  return [join $lines "\n"]
 }
 
 # GATED BRANCH BALANCE
