@@ -25,12 +25,8 @@ report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -form
 # Congestion is allowed in the incremental routes too: in top-groute-7 the
 # reroute inside design repair stopped with GRT-0232 at an overflow of 23.
 global_route -start_incremental -allow_congestion
-# Slew and capacitance get a margin of 20%: top-final-5 read 582 slew pins
-# at sign-off after this repair, 454 of them on the OAI22x1 outputs of the
-# line-return merge, so pins that the global route puts within 20% of a
-# limit are repaired too.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
