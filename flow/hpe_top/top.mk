@@ -188,6 +188,19 @@ endef
 
 $(foreach stage,cts hold groute ghold,$(foreach corner,slow fast,$(eval $(call top_report,$(stage),$(corner)))))
 
+# PARTITION PORT SKEW
+# The clock skew of every register pair across a partition pin, one corner a
+# session, on placement estimates.
+define top_skew
+$(TOP_BUILD)/reports/$(1)_$(2)_skew.rpt: $(TOP_BUILD)/$(1).odb $(TOP_FLOW)/skew.tcl
+	$$(TOP_ENV) REPORT_STAGE=$(1) REPORT_CORNER=$(2) TOP_CORNERS=$(2) openroad -no_init -threads $$(TOP_THREADS) \
+	  -exit $(TOP_FLOW)/skew.tcl > $(TOP_BUILD)/logs/skew_$(1)_$(2).log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/skew_$(1)_$(2).log; exit 1; }
+	@grep -h "^skew:" $$@
+endef
+
+$(foreach stage,cts hold groute ghold final,$(foreach corner,slow fast,$(eval $(call top_skew,$(stage),$(corner)))))
+
 # GDS
 # The partitions' layout is merged where the partition has written it. Until
 # then they stay empty cells of the abstract's size.
@@ -218,7 +231,8 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb $(TOP_FLOW)/picture.tcl
 	  > $(TOP_BUILD)/logs/final_picture.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/final_picture.log; exit 1; }
 
 .PHONY: cts-top route-top final-top
-cts-top: $(TOP_BUILD)/hold.odb $(TOP_BUILD)/reports/hold_slow.rpt $(TOP_BUILD)/reports/hold_fast.rpt
+cts-top: $(TOP_BUILD)/hold.odb $(TOP_BUILD)/reports/hold_slow.rpt $(TOP_BUILD)/reports/hold_fast.rpt \
+  $(TOP_BUILD)/reports/cts_slow_skew.rpt $(TOP_BUILD)/reports/cts_fast_skew.rpt
 route-top: $(TOP_BUILD)/route.odb $(TOP_BUILD)/reports/groute_slow.rpt $(TOP_BUILD)/reports/groute_fast.rpt $(TOP_BUILD)/reports/ghold_slow.rpt
 final-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 
