@@ -558,6 +558,7 @@ proc ungated_root {column} {
 proc balance_ungated {parasitics stage} {
   set added 0
   set removed 0
+  set routed [expr {$parasitics eq "-global_routing"}]
   for {set round 0} {$round < 2} {incr round} {
     estimate_parasitics $parasitics
     set edits {}
@@ -594,6 +595,9 @@ proc balance_ungated {parasitics stage} {
       }
     }
     if {![llength $edits]} break
+    if {$routed} {
+      global_route -start_incremental
+    }
     foreach {column stages} $edits {
       for {set index 0} {$index < abs($stages)} {incr index} {
         lassign [ungated_chain $column] first
@@ -609,6 +613,9 @@ proc balance_ungated {parasitics stage} {
       }
     }
     detailed_placement
+    if {$routed} {
+      global_route -end_incremental -allow_congestion
+    }
   }
   puts "$stage: ungated balance added $added and removed $removed delay buffers"
 }
