@@ -136,10 +136,13 @@ PART_ECO ?= 1
 $(PART)/eco.stamp: FORCE $(PART)/route.odb
 	$(call update_stamp,$(PART)/route.odb flow/hpe_part/extract.tcl flow/hpe_part/eco.tcl flow/eco_nets.tcl flow/hpe_part/clock_cells.tcl $(PART_SESSION),$(NUM_CORES) eco $(PART_ECO))
 
-# Extraction runs in a session of its own, since it drops the router's patches.
+# Extraction runs in a session of its own, since it drops the router's patches. The
+# ECO runs twice, each round on the extraction of the one before.
 $(PART)/eco.odb: $(PART)/eco.stamp
 	$(PART_ENV) EXTRACT_STAGE=route $(OPENROAD) -log $(PART)/extract.log flow/hpe_part/extract.tcl
-	$(PART_ENV) NUM_CORES=$(NUM_CORES) PART_ECO=$(PART_ECO) $(OPENROAD) -log $(PART)/eco.log flow/hpe_part/eco.tcl
+	$(PART_ENV) NUM_CORES=$(NUM_CORES) PART_ECO=$(PART_ECO) ECO_FROM=route ECO_TO=eco1 $(OPENROAD) -log $(PART)/eco1.log flow/hpe_part/eco.tcl
+	$(PART_ENV) EXTRACT_STAGE=eco1 $(OPENROAD) -log $(PART)/extract_eco1.log flow/hpe_part/extract.tcl
+	$(PART_ENV) NUM_CORES=$(NUM_CORES) PART_ECO=$(PART_ECO) ECO_FROM=eco1 ECO_TO=eco $(OPENROAD) -log $(PART)/eco.log flow/hpe_part/eco.tcl
 
 # HPE_PART FINAL DATABASE AND GDS
 PART_GDS = $(foreach vt,$(STDCELL_VTS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -169,17 +172,20 @@ $(PART)/final.png: $(PART)/final.odb
 
 include flow/hpe_top/top.mk
 include flow/checks.mk
+include flow/checks_top.mk
 include flow/flat.mk
+include flow/handoff.mk
 
 # LANDING CHECKS
 # Bench and mutants of the top, the four-state run, the partition through global
-# placement with its floorplan, scan shift and withdrawn-memory checks, and early sign-off of both levels on
+# placement with its floorplan, scan shift and withdrawn-memory checks, the top's
+# floorplan check, and early sign-off of both levels on
 # what CI builds. The partition views for the top's early run come from the placed
 # partition and are estimates.
 SIGNOFF_CORES = 8
 
 .PHONY: ci bench-top early-part early-top
-ci: bench-top check-xprop place-part check-floorplan-part check-scan-part early-part early-top check-withdrawn
+ci: bench-top check-xprop place-part check-floorplan-part check-scan-part early-part early-top check-floorplan-top check-withdrawn
 
 bench-top:
 	signoff run signoff/hpe_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
@@ -216,5 +222,7 @@ signoff: final-part
 	$(call signoff_step,check-scan-top,$(MAKE) --no-print-directory check-scan-top SCAN_PART_DB=$(PART)/final.odb SCAN_TOP_DB=$(BUILD)/hpe_top/final.odb)
 	$(call signoff_step,check-slvt,$(MAKE) --no-print-directory check-slvt SLVT_PART_DB=$(PART)/final.odb SLVT_TOP_DB=$(BUILD)/hpe_top/final.odb)
 	$(call signoff_step,check-channels,$(MAKE) --no-print-directory check-channels CHANNELS_DB=$(BUILD)/hpe_top/final.odb)
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff HANDOFF_RUN_PART=make-signoff HANDOFF_RUN_TOP=make-signoff)
+	$(call signoff_step,check-handoff,$(MAKE) --no-print-directory check-handoff)
 	@cat $(SIGNOFF_STEPS)
 	@! grep -q "^FAIL" $(SIGNOFF_STEPS)

@@ -94,8 +94,8 @@ proc unrouted_nets {} {
 # On a routed database detailed_route can stop with DRT-1231 (a pin without an
 # access point) on a net that the ECO did not touch. Each such pin's cell then
 # loses the wires of all its signal nets and the route is run again, up to
-# attempts times. A stop that names no pin, or that outlasts the attempts, is
-# an error. Returns the number of attempts taken.
+# attempts times. Any other stop, or one that outlasts the attempts, is an
+# error. Returns the number of attempts taken.
 proc route_eco {attempts args} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
@@ -105,7 +105,14 @@ proc route_eco {attempts args} {
     if {!$failed} {
       return $attempt
     }
+    # DRT-0206 (checkConnectivity) names no net. It stopped part-eco-6 after the
+    # third of ten rounds, with 74 markers left, and the route is run again from
+    # the wires it left.
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0 && [string match *DRT-0206* $text]} {
+      puts "route_eco: attempt $attempt stopped on a connectivity check (DRT-0206), routed again"
+      continue
+    }
     if {[llength $pins] == 0} {
       error "route_eco: detailed_route stopped ($message) and named no pin without access"
     }
@@ -130,4 +137,62 @@ proc route_eco {attempts args} {
     puts "route_eco: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, $destroyed nets lose their wires"
   }
   error "route_eco: detailed_route still stopped after $attempts attempts"
+}
+
+# SLEW DRIVERS
+# With the extracted SPEF read, design repair falls back to wire-load models
+# (EST-0027) and misses pins that the extraction puts over the limit, and on
+# a global route rebuilt from the routed wires it stops with RSZ-0074. The
+# driver of each such pin is swapped for the strongest equivalent cell of the
+# same Vt that repair may use. The nets keep their wires, so the SPEF still
+# holds. Returns how many drivers were swapped.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc size_slew_drivers {} {
+  set swapped 0
+  foreach name [slew_violators] {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "size_slew_drivers: $name has no single driver"
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set cell [get_lib_cells -of_objects $inst]
+    set cell_name [get_name $cell]
+    set best ""
+    set best_area [get_property $cell area]
+    if {[regexp {^(.+?)x(\d+f?|p\d+)_(ASAP7_75t_\w+)$} $cell_name -> base drive library]} {
+      foreach other [get_lib_cells -quiet */${base}x*_$library] {
+        set other_name [get_name $other]
+        if {![regexp "^${base}x\\d+f?_$library\$" $other_name]} continue
+        if {[get_property $other area] > $best_area} {
+          set best $other_name
+          set best_area [get_property $other area]
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "size_slew_drivers: $name, driver [get_full_name $inst] ($cell_name) has no stronger equivalent"
+      continue
+    }
+    if {[catch {replace_cell $inst $best} message]} {
+      puts "size_slew_drivers: $name, driver [get_full_name $inst] not swapped: $message"
+      continue
+    }
+    puts "size_slew_drivers: $name, driver [get_full_name $inst] $cell_name to $best"
+    incr swapped
+  }
+  return $swapped
 }

@@ -1,7 +1,13 @@
 source flow/hpe_part/session.tcl
 source flow/eco_nets.tcl
 source flow/hpe_part/clock_cells.tcl
-load_stage route
+# ROUNDS
+# The stage runs in two rounds, from the routed database to eco1 and from eco1 to
+# eco, each on the SPEF of its own input (part-final-7: the second round took setup
+# from -36.9 to -31.5 ps at sign-off and met hold at FF).
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+load_stage $eco_from
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
@@ -10,7 +16,7 @@ set block [ord::get_db_block]
 
 # PARASITICS
 foreach corner {slow fast} {
-    read_spef -corner $corner $part_dir/route.spef
+    read_spef -corner $corner $part_dir/$eco_from.spef
 }
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
@@ -29,8 +35,9 @@ puts "eco: routed setup [format %.1f [lindex $before 0]] ps, hold [format %.1f [
 # NETS AT ROUTER MARKERS
 set marker_nets {}
 set marker_text ""
-if {[file exists [report_file route_drc.rpt]]} {
-    set channel [open [report_file route_drc.rpt]]
+set marker_file [report_file ${eco_from}_drc.rpt]
+if {[file exists $marker_file]} {
+    set channel [open $marker_file]
     set marker_text [read $channel]
     close $channel
 }
@@ -113,16 +120,26 @@ if {$eco_enabled && ($timing_repair || [dict size $marker_nets] > 0 || $clock_po
         puts "eco: clock port buffer for $clock_port_loads loads"
     }
     # Slew and capacitance first: part-final-1 had one scan input at 339.6 ps against
-    # the SDC's 320 ps limit. EST-0027 (no global route for some nets) is expected here.
+    # the SDC's 320 ps limit. On the SPEF, design repair falls back to wire-load models
+    # (EST-0027) and left part-final-7's 7 slew pins, so their drivers are sized on the
+    # extracted wires (size_slew_drivers). On part-final-7 with sign-off's SPEF that
+    # cleared those 7 and left the worst setup slack as it was.
     hold_clock_cells 1
     repair_design -slew_margin 5 -cap_margin 5
+    puts "eco: [size_slew_drivers] slew drivers sized"
     if {$timing_repair} {
         # Margins from part-route-3: OpenROAD's extraction read setup -32.7 ps and hold
         # -8.0 ps, sign-off -47.6 ps and -1.7 ps, so setup is 15 ps worse at sign-off.
-        repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
+        # A second round repairs by sizing alone: its rebuffering stopped with RSZ-0074
+        # (a global route that reached 1 of a net's 3 pins). Hold gets the 5 ps that
+        # flat timing reads worse inside a copy on top of the 6 ps margin that left
+        # part-final-2 at -1.7 ps.
+        set buffering [expr {$eco_from eq "route" ? {} : {-skip_buffering}}]
+        repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal {*}$buffering
         unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
-        repair_timing -hold -hold_margin 6 -max_buffer_percent 5
+        repair_timing -hold -hold_margin 11 -max_buffer_percent 5
         set_cell_rules
+        puts "eco: [size_slew_drivers] slew drivers sized after the timing repair"
     }
     hold_clock_cells 0
 
@@ -141,7 +158,7 @@ if {$eco_enabled && ($timing_repair || [dict size $marker_nets] > 0 || $clock_po
     # (part-final-2's ECO, on a flop's D pin). route_eco then routes that cell's nets again;
     # rerouting every signal net instead left 13,535 markers after five rounds. The router
     # stops after 10 rounds: with 64, the first round alone took ten minutes.
-    set attempts [route_eco 5 -output_drc [report_file eco_drc.rpt] -droute_end_iter 10 -verbose 1]
+    set attempts [route_eco 5 -output_drc [report_file ${eco_to}_drc.rpt] -droute_end_iter 10 -verbose 1]
     puts "eco: detailed route ended in attempt $attempts"
 
     # NETS LEFT WITHOUT WIRES
@@ -158,7 +175,7 @@ if {$eco_enabled && ($timing_repair || [dict size $marker_nets] > 0 || $clock_po
             $iterm connect $net
         }
         global_route -end_incremental
-        set attempts [route_eco 5 -output_drc [report_file eco_drc.rpt] -droute_end_iter 10 -verbose 1]
+        set attempts [route_eco 5 -output_drc [report_file ${eco_to}_drc.rpt] -droute_end_iter 10 -verbose 1]
         set unrouted [unrouted_nets]
         if {[llength $unrouted] > 0} {
             error "eco: nets still without wires: [lmap net $unrouted {$net getName}]"
@@ -174,15 +191,15 @@ if {$eco_enabled && ($timing_repair || [dict size $marker_nets] > 0 || $clock_po
 }
 
 # REPORT
-save_stage eco
+save_stage $eco_to
 set markers 0
-set drc_file [expr {$rerouted > 0 ? [report_file eco_drc.rpt] : [report_file route_drc.rpt]}]
+set drc_file [expr {$rerouted > 0 ? [report_file ${eco_to}_drc.rpt] : $marker_file}]
 if {[file exists $drc_file]} {
     set channel [open $drc_file]
     set markers [regexp -all -line {^violation type} [read $channel]]
     close $channel
 }
-set report [open [report_file eco.txt] w]
+set report [open [report_file $eco_to.txt] w]
 puts $report "setup_wns_routed_ps [format %.1f [lindex $before 0]]"
 puts $report "setup_tns_routed_ps [format %.1f [lindex $before 1]]"
 puts $report "hold_wns_routed_ps [format %.1f [lindex $before 2]]"

@@ -8,6 +8,24 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(PART_DB)
 
+# PARASITICS
+# The SPEF is read ahead of the SDC. Read after it, the output ports' nets lost
+# their wires (1.82 against 5.38 fF at flush_done), and every clock-to-output
+# arc of the views of part-final-7 came out 12.0 to 16.8 ps early.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
+    set placed 1
+    break
+  }
+}
+if {[info exists ::env(PART_SPEF)] && [file exists $::env(PART_SPEF)]} {
+  read_spef $::env(PART_SPEF)
+} elseif {$placed} {
+  estimate_parasitics -placement
+}
+
 # CONSTRAINTS WITHOUT DRIVERS
 # The SDC is read without set_driving_cell, because write_timing_model would
 # otherwise count the driver of the clock port into every arc of the view.
@@ -23,21 +41,6 @@ foreach line [split $text "\n"] {
 }
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 eval [join $kept "\n"]
-
-# PARASITICS
-source $::env(PLATFORM_DIR)/setRC.tcl
-set placed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
-    set placed 1
-    break
-  }
-}
-if {[info exists ::env(PART_SPEF)] && [file exists $::env(PART_SPEF)]} {
-  read_spef $::env(PART_SPEF)
-} elseif {$placed} {
-  estimate_parasitics -placement
-}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
