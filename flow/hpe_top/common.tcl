@@ -504,8 +504,10 @@ proc balance_columns {partitions parasitics stage} {
           incr removed
         } else {
           set name clkdly_${column}_${stage}_$added
-          insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_pins clktap_$column/Y]] \
-            -load_pins [get_pins [[lindex $chain 0] getName]/A] -buffer_name $name -net_name ${name}_net
+          lassign [[lindex $chain 0] getLocation] x y
+          set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+          insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [[lindex $chain 0] getName]/A] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
           incr added
         }
       }
@@ -581,7 +583,7 @@ proc balance_ungated {parasitics stage} {
       lassign [ungated_chain $column] first length
       set stages 0
       set best_error [expr {max(abs($lag(slow)), abs($lag(fast)))}]
-      for {set count [expr {-$length}]} {$count <= 8} {incr count} {
+      for {set count [expr {1 - $length}]} {$count <= 8} {incr count} {
         set error [expr {max(abs($lag(slow) - $count * 28.0), abs($lag(fast) - $count * 18.5))}]
         if {$error < $best_error - 1.0} {
           set stages $count
@@ -605,9 +607,14 @@ proc balance_ungated {parasitics stage} {
           remove_delay_buffer $first
           incr removed
         } else {
+          # Placed at the chain's first buffer: at the global route an
+          # insert_buffer without a location stopped with a floating point
+          # exception (top-balance-10).
           set name clkflop_${column}_${stage}_$added
-          insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_pins [$first getName]/A]] \
-            -load_pins [get_pins [$first getName]/A] -buffer_name $name -net_name ${name}_net
+          lassign [$first getLocation] x y
+          set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+          insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$first getName]/A] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
           incr added
         }
       }
