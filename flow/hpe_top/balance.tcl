@@ -9,10 +9,7 @@ set_m7_pitch 0.068
 # The chains were set on placement estimates. They are set again on the
 # global route's parasitics, in a session of its own: in top-groute-5, repair
 # in the session that had moved the chains stopped with EST-0104
-# (inconsistent parasitics state). The ungated registers' chains come first:
-# in top-groute-16, without this, the global route clocked the AXI lane
-# select flops 157 ps before the reference register, and the path into them
-# from m_axi_wready set the worst setup slack (-125.2 ps).
+# (inconsistent parasitics state).
 global_route -allow_congestion -congestion_iterations 15 -verbose \
   -congestion_report_file $build/reports/balance_congestion.rpt
 estimate_parasitics -global_routing
@@ -32,7 +29,6 @@ set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
     if {[[$inst getMaster] getName] ne "hpe_part"} continue
     set inst
   }]]
-balance_ungated -global_routing balance
 balance_columns $partitions -global_routing balance
 set report [open $build/reports/balance_clock.rpt w]
 puts $report [column_report $partitions]

@@ -504,10 +504,8 @@ proc balance_columns {partitions parasitics stage} {
           incr removed
         } else {
           set name clkdly_${column}_${stage}_$added
-          lassign [[lindex $chain 0] getLocation] x y
-          set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-          insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [[lindex $chain 0] getName]/A] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+          insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_pins clktap_$column/Y]] \
+            -load_pins [get_pins [[lindex $chain 0] getName]/A] -buffer_name $name -net_name ${name}_net
           incr added
         }
       }
@@ -560,7 +558,6 @@ proc ungated_root {column} {
 proc balance_ungated {parasitics stage} {
   set added 0
   set removed 0
-  set routed [expr {$parasitics eq "-global_routing"}]
   for {set round 0} {$round < 2} {incr round} {
     estimate_parasitics $parasitics
     set edits {}
@@ -583,7 +580,7 @@ proc balance_ungated {parasitics stage} {
       lassign [ungated_chain $column] first length
       set stages 0
       set best_error [expr {max(abs($lag(slow)), abs($lag(fast)))}]
-      for {set count [expr {1 - $length}]} {$count <= 8} {incr count} {
+      for {set count [expr {-$length}]} {$count <= 8} {incr count} {
         set error [expr {max(abs($lag(slow) - $count * 28.0), abs($lag(fast) - $count * 18.5))}]
         if {$error < $best_error - 1.0} {
           set stages $count
@@ -597,9 +594,6 @@ proc balance_ungated {parasitics stage} {
       }
     }
     if {![llength $edits]} break
-    if {$routed} {
-      global_route -start_incremental
-    }
     foreach {column stages} $edits {
       for {set index 0} {$index < abs($stages)} {incr index} {
         lassign [ungated_chain $column] first
@@ -607,22 +601,14 @@ proc balance_ungated {parasitics stage} {
           remove_delay_buffer $first
           incr removed
         } else {
-          # Placed at the chain's first buffer: at the global route an
-          # insert_buffer without a location stopped with a floating point
-          # exception (top-balance-10).
           set name clkflop_${column}_${stage}_$added
-          lassign [$first getLocation] x y
-          set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-          insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$first getName]/A] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+          insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_pins [$first getName]/A]] \
+            -load_pins [get_pins [$first getName]/A] -buffer_name $name -net_name ${name}_net
           incr added
         }
       }
     }
     detailed_placement
-    if {$routed} {
-      global_route -end_incremental -allow_congestion
-    }
   }
   puts "$stage: ungated balance added $added and removed $removed delay buffers"
 }
