@@ -107,9 +107,18 @@ top-groute-14  348c30c hpe_top   global route  -110.6  -1,817   -91.2  38       
 top-ghold-6    348c30c hpe_top   global route  -145.2  -8,559   -32.7  27         --    85% of die      top-route-9.rst
 top-route-8    348c30c hpe_top   detail route  --      --       --     --         105   85% of die      top-route-9.rst
 top-final-5    348c30c hpe_top   sign-off      -224.8  -12,340  -48.6  --         145   85% of die      top-route-9.rst
+part-cts-8     109b372 hpe_part  clock tree    -0.9    -1.2     -19.0  not run    --    56.2% of core   part-route-8.rst
+part-groute-13 109b372 hpe_part  GR, stopped   -250.1  -15,292  -163.5 --         --    56.2% of core   part-route-8.rst
+top-hold-9     348c30c hpe_top   clock tree    -64.1   -1,869   +4.8   not run    --    85% of die      top-clock-2.rst
+top-balance-9  348c30c hpe_top   global route  -273.6  -26,446  --     27         --    85% of die      top-clock-2.rst
+top-groute-15  348c30c hpe_top   GR, stopped   -220.8  -22,363  --     --         --    85% of die      top-clock-2.rst
+top-groute-16  348c30c hpe_top   global route  -125.2  -2,654   -44.6  20         --    85% of die      top-clock-2.rst
+top-ghold-7    348c30c hpe_top   global route  -80.3   -2,217   +9.9   --         --    85% of die      top-clock-2.rst
+top-balance-10 348c30c hpe_top   GR, stopped   -273.6  -26,446  --     27         --    85% of die      top-clock-2.rst
+top-balance-11 348c30c hpe_top   GR, stopped   -273.6  -26,446  --     27         --    85% of die      top-clock-2.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
-The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 419.6 um
+The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 429.3 um
 and its placement used partition views written from ``part-place-2``, without
 a clock tree; the top's clock tree used views from ``part-cts-3``. ``part-route-1`` was
 stopped at the router's iteration 17 of 64 with 14 to 21 markers left, all M3
@@ -192,3 +201,19 @@ repair, and its overflow that of the stage's first global route.
 ``top-final-5`` is ``top-route-8`` without the hold ECO (``TOP_ECO=0``),
 its GDS merged with that of ``part-final-7``; its DRC column counts
 sign-off's routing markers, and its hold is the worst corner's (SS).
+
+``part-cts-8`` ran the tree stage with the intake rows clocked 60 ps after
+the mean, and ``part-groute-13`` was stopped in its repair; their figures
+are the tree stage's and the global route's before repair, and the skew is
+not in the flow. ``top-hold-9`` to ``top-ghold-7`` ran stage by stage in
+scratch folders from the placed top of ``top-place-9`` on the views of
+``part-final-7``, with the column trunk of commit cc65f43 and the global
+route stage of 9a14681. ``top-groute-15`` ran ``repair_design`` with 20%
+margins and was stopped after 70 minutes; its row gives the figures before
+repair. The setup of ``top-ghold-7`` is that of the stage's report at the
+slow corner on placement estimates, its hold that of the fast corner alone
+on the global route after the repair, and neither ``top-groute-16`` nor
+``top-ghold-7`` was routed. ``top-balance-10`` and ``-11`` stopped with a
+floating point exception on their first new delay buffer; their figures are
+those of the global route before any edit.
+

@@ -23,8 +23,13 @@ is SIGNOFF FAIL on setup (-224.8 ps), hold (-48.6 ps, 38 endpoints at FF),
 582 slew pins, port-register skew (123.5 ps), 145 router markers and two
 shorts at its pins. The partition's best run so far (`part-final-5`,
 -24.2 ps of setup, hold met) was not repeated when the partition was
-rebuilt on a new machine with the same scripts. What is open is listed
-under "Open items".
+rebuilt on a new machine with the same scripts. The top's clock now
+follows the data flow (one trunk along the spine, a tap per column for its
+partitions and spine registers, `runs/top-clock-2.rst`); on the views of
+`part-final-7` it has been judged to the hold repair at global route
+(setup -80.3 ps and hold met there, against -145.2 ps and -32.7 ps for the
+old tree) and has not yet been routed or signed off. What is open is
+listed under "Open items".
 
 ## RTL freeze
 
@@ -209,9 +214,10 @@ runs again when the content of its inputs changes.
 | `make memories` | the memory list, built from the kit's fakeram views with `fakeram_256x128` removed |
 | `make place-part` | `hpe_part` through synthesis, floorplan, power grid, scan and placement |
 | `make cts-part`, `groute-part`, `route-part` | the partition's clock tree, global route and detailed route |
-| `make eco-part`, `final-part` | extraction, ECO with repair and rerouting of the changed nets (`PART_ECO=0` only takes the supply shapes at router markers out), final database, SPEF, GDS and picture |
+| `make eco-part`, `final-part` | extraction and two ECO rounds, each on the extraction of its input, with repair, sizing of slew drivers on the SPEF and rerouting of the changed nets (`PART_ECO=0` only takes the supply shapes at router markers out), final database, SPEF, GDS and picture |
 | `make views-part` | the partition's LEF abstract, Liberty (slow, typical, fast, one corner per run) and netlist for the top |
-| `make place-top`, `cts-top`, `route-top`, `final-top` | `hpe_top` through placement, clock tree and hold, partition balance, global route with repair, hold repair at global route on the fast corner, detailed route, extraction, hold ECO (`TOP_ECO=0`, the default, keeps the route), final database and GDS |
+| `make place-top`, `cts-top`, `route-top`, `final-top` | `hpe_top` through placement, the column clock trunk and hold, column balance on the global route, global route with repair, hold repair at global route on the fast corner, detailed route, extraction, hold ECO (`TOP_ECO=0`, the default, keeps the route), final database and GDS |
+| `build/hpe_top/reports/STAGE_CORNER_skew.rpt` | the clock skew of every register pair across a partition pin at one corner (`flow/hpe_top/skew.tcl`, placement estimates) |
 | `make check-floorplan-part` | the partition against the floorplan and scan targets (utilization window 52 to 60%, aspect at most 1.5) |
 | `make check-floorplan-top` | the top's floorplan and power grid (`build/hpe_top/pdn.odb`, on the partition's current views) against the specification: partition positions and orientations, 7.236 um channels, the 2 um keep-out, the edge and layer of every port group, the layers the partition blocks and those the top routes on |
 | `make check-scan-part`, `check-scan-top` | a scan shift simulation through every chain of each level |
@@ -232,8 +238,10 @@ lock,design,bench,coverage,mutants`, the four-state Icarus run, the partition
 flow through global placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 `check_floorplan`, the scan shift through the partition's chains, `signoff run
---early` on the placed partition and on the top's synthesized netlist, and
-`check_withdrawn`. It took about 20 minutes on this machine. Coverage is 99.3% of
+--early` on the placed partition and on the top's synthesized netlist,
+`check_floorplan_top` on the top's floorplan and power grid built from the
+placed partition's abstract, and `check_withdrawn`. It took 25 minutes on this
+machine (commit 6f69890, beside flow runs). Coverage is 99.3% of
 lines and 98.6% of branches (last measured before the bench additions of
 53e1fa6). The mutation run catches 29 of 30 mutants over all modules and 18 of
 20 in control logic. The three survivors were each tried against the bench by
@@ -259,63 +267,73 @@ stage's flush-issue flag (the flush completion also needs every partition's
 
 ## Open items
 
-- Top setup after the hold repair: the repair at global route times the
-  fast corner alone and still puts delay cells on paths that fail at SS.
-  `top-final-5` reads -224.8 ps, its worst path through three HB3 cells,
-  one driving 28.3 fF with 547 ps of slew. Scaling the late data delays
-  (`top-ghold-4`, `-5`) and keeping the nets of paths within 60 ps of
-  failing on the global route's parasitics (`top-ghold-6`) both failed: the
-  scaled estimate does not enter the repair's test, and the list missed the
-  worst path of the placement estimates (`m_axi_awready` into the AXI lane
-  select)
-  (`runs/top-route-9.rst`). Before the repair hold read -145.4 ps over
-  4,705 endpoints at FF on the global route; how much of it comes from
-  clock skew has been read on two paths only (capture 59 and 86 ps after
-  launch).
-  The list is now the union over the global route's parasitics and the
-  placement estimates within 100 ps, and a second pass repairs what the
-  first leaves; a probe on the database of `top-groute-14` lost 10.4 ps of
-  setup across the repair (-52.5 to -62.9 ps on placement estimates)
-  against 92.7 ps, and met hold (+7.1 ps). No detailed route has run on it.
-- Top hold: -48.6 ps at SS and -46.7 ps at FF (38 endpoints), at scan
-  inputs whose driver's net was kept from the repair as a whole, although
-  a delay cell on the scan input alone would not touch the setup path. The
-  second pass above is for these.
-- Top clocks: 580 of 1,692 port registers more than 50 ps from the mean
-  (worst 123.5 ps, `u_axi_write.entry0_q[3]`), and 111 clock pins over
-  60 ps of slew at TT (worst 250.7 ps in the AXI entry groups). The port
-  register balance runs on placement estimates only (`cts.tcl`); on the
-  global route's parasitics it moved 314 registers at once and broke hold
-  (`top-balance-3`).
-- Top slew: 582 pins at SS, 454 of them driven by OAI22x1 gates; no repair
-  of slew runs after the hold stage, and the top's ECO (`TOP_ECO=1`)
-  reworked the whole top when it was tried (`top-eco-1`).
+- Top clock: the column trunk of commit cc65f43 (`runs/top-clock-2.rst`)
+  has been judged to the hold repair at global route, on the views of
+  `part-final-7`, and has not been routed or signed off. Against the old
+  tree it cut the hold misses before the tree's repair from 1,081 to 468
+  endpoints (-98.4 to -77.1 ps), those before the repair at global route
+  from -145.4 to -46.8 ps (TNS -67.8 to -10.7 ns), the global route's
+  overflow from 38 to 20, and setup after that repair from -145.2 to
+  -80.3 ps on placement estimates (`top-ghold-7` against `top-ghold-6`).
+  The column chains are within 25 ps of their partitions at SS and 20 ps at
+  FF, and no chain length meets both corners, since the chains' buffers
+  slow down more at SS than the partitions' trees. The worst setup path at
+  the global route (-125.2 ps, `m_axi_wready` into the AXI lane select) is
+  an ungated register clocked early there. Setting the ungated chains
+  again on the global route's parasitics stopped with a floating point
+  exception in `insert_buffer` after the global route (`top-balance-10`,
+  `-11`) and was taken out again; removing buffers there runs.
+- Top port skew: `flow/hpe_top/skew.tcl` reads every register pair across a
+  partition pin within 50 ps at the tree (-48.3 to +10.3 ps at SS, -15.2 to
+  +33.3 ps at FF, `top-hold-9`). After the balance stage it reads placement
+  estimates while the chains were set on the global route's parasitics, so
+  its later figures do not judge the clock; flat timing of a routed top
+  does. The share of common clock path on the worst paths is not measured.
+- Top setup and hold of record are those of `top-final-5` (-224.8 ps and
+  -48.6 ps, old tree): the hold repair at global route times the fast
+  corner alone, with the late data delays scaled and the nets of paths
+  within 100 ps of failing at SS kept from it (`runs/top-route-9.rst`).
+  A repair with both corners loaded has not been tried, since hold at a
+  hardened view read 75 ps better with both corners in one session.
+- Top slew: 582 pins at SS in `top-final-5`, 454 of them driven by OAI22x1
+  gates. Design repair at the global route with 20% margins had not ended
+  after 70 minutes (`top-groute-15`) and was taken out again; the ECO's
+  driver sizing (`size_slew_drivers`) is not run at the top, and an
+  OAI22x1 has no stronger equivalent.
+- Top clocks of record: 580 of 1,692 port registers more than 50 ps from
+  the mean and 111 clock pins over 60 ps of slew at TT in `top-final-5`.
+  The column trunk padded 4 port registers at the tree, against 211.
 - Top pins: 145 router markers and two LVS shorts at the stream and north
-  AXI pins, down from 414 and one since the port buffers are placed by
-  their access point; 68 of the markers are pin wires against VDD or VSS
-  straps, 22 against a partition's obstruction on M6, and 55 between
-  neighbouring pin wires on M7.
+  AXI pins in `top-final-5`; 68 of the markers are pin wires against VDD or
+  VSS straps, 22 against a partition's obstruction on M6, and 55 between
+  neighbouring pin wires on M7. The floorplan's pin tracks have not been
+  changed.
 - Partition setup: -36.9 ps at the intake inputs (`bc_radix[18]` into
-  `u_intake.second_row[64]`). Sign-off times the input budget from a
-  reference register clocked at 337.2 ps at SS, and the gated branch of
-  `u_intake.second_row` clocks it at 270.0 ps. A second ECO round on
-  sign-off's parasitics, tried as a probe with a script change that is not
-  in the repository, reached -31.5 ps and met hold at FF
-  (`runs/part-route-7.rst`).
-- Partition views: `views-part` reads the SPEF after the SDC, and the nets
-  at the partition's output ports then lose their wires (1.82 fF in place of
-  5.38 fF at `flush_done`). Every clock-to-output arc of the slow view the
-  top was built and signed off on is 12.0 to 16.8 ps early (median 14.1 ps
-  over 1,266 arcs at the smallest load) against the hand-off view, which
-  reads the SPEF first; at `flush_done` and 1.44 fF, 519.6 ps against
-  534.8 ps. The top has not been timed on the hand-off views.
-- Partition slew: 7 pins at SS. The ECO's `repair_design` reports no
-  estimated parasitics (EST-0027) and judges slew on wire-load models, so
-  it leaves them.
-- Partition repeatability: `make final-part` from an empty build folder on
-  a new machine, with the same scripts and 8 threads, did not repeat
-  `part-final-5` (setup at global route -101.1 ps against -4.6 ps). The
-  cause has not been found.
+  `u_intake.second_row[64]`) in `part-final-7`. Sign-off times the input
+  budget from the reference register at the mean arrival, and on the
+  failing path the derates on both whole clock paths cost 52.8 ps and the
+  intake rows' gated branch 14.4 ps (`runs/part-route-8.rst`). Clocking the
+  intake rows 60 ps late (`part-cts-8`) raised the input hold requirement by
+  about 80 ps at FF and was dropped. What is left is a shorter intake path
+  or a register stage on the broadcast inputs, an RTL change that needs its
+  own review and has not been started.
+- Partition repeatability: two builds from empty folders here agree from
+  synthesis to the global route (three cells mirrored differently at
+  placement, reset by the tree stage), and both repeat `part-groute-12`
+  (-101.1 ps). `part-groute-11` (-4.6 ps) parted at or before placement on
+  the earlier machine, whose databases are not kept; the tool binaries and
+  platform scripts are in no stamp (`runs/part-route-8.rst`).
+- Partition ECO: the stage now runs two rounds and sizes the drivers of
+  slew pins on the SPEF (`runs/part-route-8.rst`). Its run on
+  `part-route-7` (`part-eco-6`) repaired slew and hold in both rounds, but
+  the second round's detailed route for two nets left without wires
+  (`bc_row[224]`, `bc_row[218]`) passes over the whole block at about
+  15 minutes a round and had not ended when this record was written, so
+  there is no `part-final-8` and no sign-off of it.
+- Partition views: the views of `part-final-7`, on which `top-final-5` was
+  built and signed off, read the SPEF after the SDC, and their
+  clock-to-output arcs are 12.0 to 16.8 ps early. `views.tcl` now reads the
+  SPEF first; no top has run on such views yet.
 - Partition stamps carry `NUM_CORES`, so a make call with another value
   builds the partition again from the floorplan. That happened once in this
   work, in a scratch folder, and was stopped before placement.
