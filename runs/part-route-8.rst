@@ -1,8 +1,8 @@
 Partition: intake capture skew, ECO in two rounds, repeatability
 ================================================================
 
-Runs ``part-cts-8``, ``part-groute-13`` (stopped) and ``part-eco-6`` (not
-finished), on the RTL of commit 109b372.
+Runs ``part-cts-8``, ``part-groute-13`` (stopped), ``part-eco-6`` and
+``part-final-8``, on the RTL of commit 109b372.
 
 Intake capture skew, a failed trial
 -----------------------------------
@@ -81,12 +81,36 @@ The detailed route of the first round stopped twice with DRT-0206
 74 markers left; ``route_eco`` now routes again from the wires left. Its
 second detailed route, for ``bc_row[224]``, and that of the second round,
 for ``bc_row[224]`` and ``bc_row[218]``, pass over the whole block at about
-15 minutes a round; the last one still had 5 markers after two rounds when
-this record was written, so ``part-eco-6`` has no final database, no sign-off and
-no row in the run table yet. ``bc_row[224]`` is the net that
-``part-final-6`` left open; why the detailed route leaves it without wires
-has not been read.
+15 minutes a round; the last one ended after four rounds with no marker.
+The stage took about 3 hours on 8 threads, most of it in these routes.
 
+``signoff run signoff/hpe_part.toml --record -j 10`` on ``part-final-8``,
+every group: SIGNOFF FAIL, 23 passed::
+
+    OPEN  slack        fail setup/func/SS: -0.03498 ns, bc_radix[17] to u_intake.second_row[64]; 49 of 16041 endpoints miss, by 0.5217 ns in all
+    OPEN  electrical   fail slew/func/FF: 2 pins over; u_row_buffer.gen_bank[2].u_data_gate.u_icg/SE 0.3208 ns, u_row_buffer.gen_defer[0].u_entry_gate.u_icg/SE 0.3202 ns
+    FAIL  routing      fail opens: 1 of 41527 signal nets open: bc_row[338] (input8896/A on M1 at 35.775 181.305 um does not reach port bc_row[338])
+    FAIL  lvs          the same open net
+    FAIL  parasitics   bc_row[338] has partial parasitics at SS, TT and FF
+
+================================  ===============================  ===============================
+figure                            ``part-final-7``                 ``part-final-8``
+================================  ===============================  ===============================
+verdict                           OPEN, 25 passed                  FAIL, 23 passed
+setup at SS (func)                -36.9 ps, 42 endpoints, -0.511   -35.0 ps, 49 endpoints, -0.522
+                                  ns                               ns
+hold (worst corner)               -6.8 ps at FF, -2.2 ps at SS     +7.2 ps at FF, +14.2 ps at SS
+slew pins                         7 at SS, 2 at TT, 2 at FF        0 at SS and TT, 2 at FF (320.8
+                                                                   and 320.2 ps, scan enable)
+open nets                         0                                1 (``bc_row[338]``)
+IR drop, power                    0.58%, 28.2 mW                   0.58%, 28.2 mW
+================================  ===============================  ===============================
+
+The ECO met hold and cleared the slew pins at SS and TT, and setup is
+unchanged at the intake. It also left ``bc_row[338]`` open: its wires stop
+short of the port, and the stage's check finds only nets with no wire at
+all. The check needs the routing check's test (every pin of a net reached),
+and has not been changed.
 Repeatability
 -------------
 

@@ -116,6 +116,8 @@ top-groute-16  348c30c hpe_top   global route  -125.2  -2,654   -44.6  20       
 top-ghold-7    348c30c hpe_top   global route  -80.3   -2,217   +9.9   --         --    85% of die      top-clock-2.rst
 top-balance-10 348c30c hpe_top   GR, stopped   -273.6  -26,446  --     27         --    85% of die      top-clock-2.rst
 top-balance-11 348c30c hpe_top   GR, stopped   -273.6  -26,446  --     27         --    85% of die      top-clock-2.rst
+part-eco-6     109b372 hpe_part  ECO           --      --       --     --         0     56.6% of core   part-route-8.rst
+part-final-8   109b372 hpe_part  sign-off      -35.0   -522     +7.2   --         0     56.6% of core   part-route-8.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 429.3 um
@@ -216,4 +218,8 @@ on the global route after the repair, and neither ``top-groute-16`` nor
 ``top-ghold-7`` was routed. ``top-balance-10`` and ``-11`` stopped with a
 floating point exception on their first new delay buffer; their figures are
 those of the global route before any edit.
+``part-eco-6`` is the ECO stage of commit 6f69890 (two rounds) on
+``part-route-7``, and ``part-final-8`` its result, signed off with every
+group; it has one open net (``bc_row[338]``), which the routing row's 0
+does not show.
 
