@@ -125,4 +125,4 @@ figures exactly (-87.2 ps before repair, -101.1 ps after). The build that
 read -4.6 ps at the global route (``part-groute-11``) therefore parted at
 or before placement on the earlier machine, whose databases are not kept.
 The inputs that no stamp covers (the OpenROAD and Yosys binaries, the
-platform's scripts, the sign-off SDC helpers) are the remaining suspects.
+platform's scripts, the sign-off SDC procedures) are the remaining suspects.
