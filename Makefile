@@ -144,13 +144,22 @@ $(PART)/eco.odb: $(PART)/eco.stamp
 	$(PART_ENV) EXTRACT_STAGE=eco1 $(OPENROAD) -log $(PART)/extract_eco1.log flow/hpe_part/extract.tcl
 	$(PART_ENV) NUM_CORES=$(NUM_CORES) PART_ECO=$(PART_ECO) ECO_FROM=eco1 ECO_TO=eco $(OPENROAD) -log $(PART)/eco.log flow/hpe_part/eco.tcl
 
+# Nets whose wires miss a pin after the ECO are found on its extraction and routed
+# again (flow/hpe_part/reconnect.tcl).
+$(PART)/reconnect.stamp: FORCE $(PART)/eco.odb
+	$(call update_stamp,$(PART)/eco.odb flow/hpe_part/extract.tcl flow/hpe_part/reconnect.tcl flow/open_nets.tcl flow/eco_nets.tcl $(PART_SESSION),$(NUM_CORES))
+
+$(PART)/reconnect.odb: $(PART)/reconnect.stamp
+	$(PART_ENV) EXTRACT_STAGE=eco $(OPENROAD) -log $(PART)/extract_eco.log flow/hpe_part/extract.tcl
+	$(PART_ENV) NUM_CORES=$(NUM_CORES) $(OPENROAD) -log $(PART)/reconnect.log flow/hpe_part/reconnect.tcl
+
 # HPE_PART FINAL DATABASE AND GDS
 PART_GDS = $(foreach vt,$(STDCELL_VTS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 final-part: $(PART)/final.gds $(PART)/final.png
 
-$(PART)/final.stamp: FORCE $(PART)/eco.odb
-	$(call update_stamp,$(PART)/eco.odb flow/hpe_part/final.tcl $(PART_SESSION),$(NUM_CORES))
+$(PART)/final.stamp: FORCE $(PART)/reconnect.odb
+	$(call update_stamp,$(PART)/reconnect.odb flow/hpe_part/final.tcl flow/open_nets.tcl $(PART_SESSION),$(NUM_CORES))
 
 $(PART)/final.odb: $(PART)/final.stamp
 	$(PART_ENV) $(OPENROAD) -log $(PART)/final.log flow/hpe_part/final.tcl

@@ -1,5 +1,6 @@
 source flow/hpe_part/session.tcl
-load_stage eco
+source flow/open_nets.tcl
+load_stage reconnect
 set block [ord::get_db_block]
 
 # The SDC is read before extraction. Read after it, 9,582 endpoints came out
@@ -18,6 +19,15 @@ write_verilog $part_dir/final.v
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $part_dir/final.spef
+
+# OPEN NETS
+# A net whose wires miss a pin stops the stage, and the final database is
+# taken away so that make runs the stage again.
+set open [spef_open_nets $part_dir/final.spef]
+if {[llength $open] > 0} {
+    file delete $part_dir/final.odb
+    error "final: open nets in the extraction: [lmap item [lrange $open 0 9] {join $item {, }}]"
+}
 set report [open [report_file final.txt] w]
 dict for {key value} [area_summary] {
     puts $report "$key $value"
@@ -33,6 +43,7 @@ foreach inst [$block getInsts] {
         incr slvt
     }
 }
+puts $report "open_nets [llength $open]"
 puts $report "slvt_pct [format %.1f [expr {100.0 * $slvt / $stdcells}]]"
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
