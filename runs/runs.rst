@@ -118,6 +118,8 @@ top-balance-10 348c30c hpe_top   GR, stopped   -273.6  -26,446  --     27       
 top-balance-11 348c30c hpe_top   GR, stopped   -273.6  -26,446  --     27         --    85% of die      top-clock-2.rst
 part-eco-6     109b372 hpe_part  ECO           --      --       --     --         0     56.6% of core   part-route-8.rst
 part-final-8   109b372 hpe_part  sign-off      -35.0   -522     +7.2   --         0     56.6% of core   part-route-8.rst
+part-reroute-1 109b372 hpe_part  reconnect     --      --       --     --         0     56.6% of core   part-reconnect-1.rst
+part-final-9   109b372 hpe_part  sign-off      -34.8   -512     +7.3   --         0     56.6% of core   part-reconnect-1.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 429.3 um
@@ -222,4 +224,7 @@ those of the global route before any edit.
 ``part-route-7``, and ``part-final-8`` its result, signed off with every
 group; it has one open net (``bc_row[338]``), which the routing row's 0
 does not show.
-
+``part-reroute-1`` is the stage of commit 614b9b3 that routes again the
+nets that the ECO left open, on the database of ``part-eco-6``, and
+``part-final-9`` its result, signed off with every group (SIGNOFF OPEN on
+slack and electrical).

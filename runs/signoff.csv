@@ -17,13 +17,13 @@ hpe_part,core_area_um2,22168.7
 hpe_part,die_area_um2,22234.8
 hpe_part,excepted_endpoints,0
 hpe_part,exceptions,2
-hpe_part,hold_slack_ns,0.007236
+hpe_part,hold_slack_ns,0.007312
 hpe_part,period_ns,1
-hpe_part,power_mw,28.2237
-hpe_part,setup_slack_ns,-0.03498
+hpe_part,power_mw,28.2241
+hpe_part,setup_slack_ns,-0.034763
 hpe_part,synth_cells,35806
 hpe_part,timed_endpoints,33348
-hpe_part,wire_length_um,453825
+hpe_part,wire_length_um,453838
 hpe_top,bench_apb_transfer_pclk,5
 hpe_top,bench_cycles,165127
 hpe_top,bench_latency_cycles,14

@@ -10,16 +10,15 @@ level (the spine, `hpe_top`) and eight copies of one hardened partition
 (`hpe_part`), each with eight `fakeram_256x64` row-buffer macros and one
 `fakeram7_128x64` table macro, 72 SRAMs in all.
 
-![routed partition (`part-final-8`), nine SRAMs below the logic](runs/hpe_part_final.png)
+![routed partition (`part-final-9`), nine SRAMs below the logic](runs/hpe_part_final.png)
 
 **Status: not signed off.** Both levels have been taken through the whole
 flow to a GDS, and `signoff` has run on each in `func` and `shift`, with
 every open or failing item in `signoff/pending` and under "Sign-off results"
-below. The partition's latest run (`part-final-8`, the ECO in two rounds)
-is SIGNOFF FAIL on one open net (`bc_row[338]`) that its ECO left, meets
-hold at every corner, has 2 slew pins at FF (0.8 ps over) and misses setup
-by 35.0 ps (49 endpoints); the run before it (`part-final-7`) was SIGNOFF
-OPEN on setup (-36.9 ps), hold (-6.8 ps at FF) and 7 slew pins. The top of
+below. The partition's latest run (`part-final-9`, the ECO in two rounds
+and the open net it left routed again) is SIGNOFF OPEN: it meets hold at
+every corner, has 2 slew pins at FF (0.8 ps over) and misses setup by
+34.8 ps (49 endpoints at the intake inputs). The top of
 record (`top-final-5`, built and signed off on the views of `part-final-7`)
 is SIGNOFF FAIL on setup (-224.8 ps), hold (-48.6 ps, 38 endpoints at FF),
 582 slew pins, port-register skew (123.5 ps), 145 router markers and two
@@ -56,8 +55,8 @@ from a report, a review or a failing test, named in the commit.
 | partition utilization | 56% | 53.6% placed, 56.6% at global route and at sign-off (56.64% by `make check-floorplan-part`) | part-place-6, part-groute-12, part-final-7 |
 | partition aspect ratio | at most 1.5:1 | 1.48 (122.4 x 181.2 um core) | part-place-3 |
 | top channels between partitions | at most 10 um | 7.236 um (`make check-channels`) | top-place-3, top-final-5 |
-| setup at 1.0 GHz, slow corner | slack >= 0 | partition -35.0 ps at sign-off (49 endpoints, TNS -0.522 ns); top -224.8 ps at sign-off (254 endpoints, TNS -12.34 ns) | part-final-8 (6f69890), top-final-5 |
-| hold, every corner | slack >= 0 | partition met (+7.2 ps at FF, worst corner); top -48.6 ps at SS, -46.3 ps at TT, -46.7 ps at FF | part-final-8 (6f69890), top-final-5 |
+| setup at 1.0 GHz, slow corner | slack >= 0 | partition -34.8 ps at sign-off (49 endpoints, TNS -0.512 ns); top -224.8 ps at sign-off (254 endpoints, TNS -12.34 ns) | part-final-9 (614b9b3), top-final-5 |
+| hold, every corner | slack >= 0 | partition met (+7.3 ps at FF, worst corner); top -48.6 ps at SS, -46.3 ps at TT, -46.7 ps at FF | part-final-9 (614b9b3), top-final-5 |
 | SLVT share | at most 32% of cells | 4.14% partition, 0.93% top, 3.72% overall (`make check-slvt` on the final databases) | part-final-7, top-final-5 |
 | static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.58%; top 0.56% (sign-off, over the block pins) | part-final-7, top-final-5 |
 | no `fakeram_256x128` | none in any netlist, DEF or GDS | none (`make check-withdrawn`) | CI |
@@ -77,19 +76,25 @@ Each run below is `signoff run` on the final databases in `func` and
 with `--record`, and every failing item is in `signoff/pending` with its
 figure.
 
-**hpe_part, run `part-final-8`: SIGNOFF FAIL.** The ECO stage of commit
+**hpe_part, run `part-final-9`: SIGNOFF OPEN.** The ECO stage of commit
 6f69890 (two rounds, slew drivers sized on the SPEF, hold margin 11 ps) on
-the routed database of `part-final-7` (`runs/part-route-8.rst`).
-`signoff run signoff/hpe_part.toml --record -j 10`, every group: 23 passed.
+the routed database of `part-final-7` (`runs/part-route-8.rst`), then the
+stage of commit 614b9b3 that finds nets left open by the ECO on its
+extraction and routes them again (`runs/part-reconnect-1.rst`).
+`signoff run signoff/hpe_part.toml --record -j 6`, every group: 26 passed.
 
 | class | item | figure |
 |---|---|---|
-| timing | slack | setup -35.0 ps at SS in func (49 endpoints, TNS -0.522 ns, `bc_radix[17]` into `u_intake.second_row[64]`); hold met at every corner (+7.2 ps at FF, +14.2 ps at SS, +11.2 ps at TT) |
-| timing | electrical | 2 pins over the 320 ps slew limit at FF (320.8 and 320.2 ps, scan enable of two clock gates), none at SS or TT |
-| layout | routing, lvs, parasitics | one open net, `bc_row[338]`: its wires stop short of the port |
+| timing | slack | setup -34.8 ps at SS in func (49 endpoints, TNS -0.512 ns, `bc_radix[17]` into `u_intake.second_row[64]`); hold met at every corner (+7.3 ps at FF) |
+| timing | electrical | 2 pins over the 320 ps slew limit at FF (320.8 and 320.2 ps, scan enable of two clock gates, on a net driven by a BUFx24), none at SS or TT |
 
-DRC (50 windows), IR drop (0.58%), power (28.2 mW), bench, coverage,
-mutants, gate-level simulation, equivalence and RTL match pass.
+Routing, LVS, parasitics, DRC (50 windows), IR drop (0.58%), power
+(28.2 mW), bench, coverage, mutants, gate-level simulation, equivalence and
+RTL match pass. The run before it, `part-final-8` (the ECO alone), was
+SIGNOFF FAIL on one open net, `bc_row[338]`, whose wires stopped short of
+the port; the ECO's first round had stopped on a connectivity check
+(DRT-0206) that names no net, and its own check found only nets with no
+wire.
 
 **hpe_part rebuilt, run `part-final-7`: SIGNOFF OPEN.** `make final-part`
 from an empty build folder on a new machine, with the same scripts and
@@ -324,8 +329,8 @@ stage's flush-issue flag (the flush completion also needs every partition's
   VSS straps, 22 against a partition's obstruction on M6, and 55 between
   neighbouring pin wires on M7. The floorplan's pin tracks have not been
   changed.
-- Partition setup: -35.0 ps at the intake inputs (`bc_radix[17]` into
-  `u_intake.second_row[64]`) in `part-final-8`, -36.9 ps in `part-final-7`. Sign-off times the input
+- Partition setup: -34.8 ps at the intake inputs (`bc_radix[17]` into
+  `u_intake.second_row[64]`) in `part-final-9`, -36.9 ps in `part-final-7`. Sign-off times the input
   budget from the reference register at the mean arrival, and on the
   failing path the derates on both whole clock paths cost 52.8 ps and the
   intake rows' gated branch 14.4 ps (`runs/part-route-8.rst`). Clocking the
@@ -339,13 +344,14 @@ stage's flush-issue flag (the flush completion also needs every partition's
   (-101.1 ps). `part-groute-11` (-4.6 ps) parted at or before placement on
   the earlier machine, whose databases are not kept; the tool binaries and
   platform scripts are in no stamp (`runs/part-route-8.rst`).
-- Partition ECO: the stage now runs two rounds and sizes the drivers of
-  slew pins on the SPEF (`runs/part-route-8.rst`). Its run (`part-eco-6`,
-  about 3 hours on 8 threads) met hold and cleared the slew pins at SS and
-  TT, and left `bc_row[338]` open: the stage reroutes nets with no wire
-  (`bc_row[224]` and `bc_row[218]` here) but does not check that every
-  pin of a net is reached. Its detailed routes after the repair pass over
-  the whole block at about 15 minutes a round.
+- Partition ECO: the stage runs two rounds and sizes the drivers of slew
+  pins on the SPEF (`runs/part-route-8.rst`). Its run (`part-eco-6`, about
+  3 hours on 8 threads) met hold and cleared the slew pins at SS and TT;
+  its detailed routes pass over the whole block at about 15 minutes a
+  round. The net it left open (`bc_row[338]`) is found and routed again by
+  the stage after it (`part-reroute-1`, 35 minutes). The two scan-enable
+  pins at FF are on a net driven by a BUFx24; splitting its loads would
+  take another ECO and has not been tried.
 - Partition views: the views of `part-final-7`, on which `top-final-5` was
   built and signed off, read the SPEF after the SDC, and their
   clock-to-output arcs are 12.0 to 16.8 ps early. `views.tcl` now reads the
