@@ -291,8 +291,23 @@ proc place_port_buffers {} {
   set north_rows [port_buffer_rows $axi_ports]
   set south [port_buffers $stream_ports]
   set north [port_buffers $axi_ports]
+  # A buffer that an earlier call fixed in a band but that no longer drives
+  # or loads its port alone (repair can put a cell between the two) is
+  # released to the legaliser. In the place stage of top-final-6, kept firm,
+  # nine such cells overlapped the buffers placed over them (DPL-0033).
+  set current {}
   foreach entry [concat $south $north] {
+    dict set current [lindex $entry 0] 1
     [$block findInst [lindex $entry 0]] setPlacementStatus PLACED
+  }
+  # Only the port buffers are firm buffers (the partitions and the port
+  # register bands are the other firm cells).
+  set released 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [dict exists $current [$inst getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus PLACED
+    incr released
   }
   place_port_band $south $core_bottom $south_rows
   place_port_band $north [expr {$core_top - $north_rows * 0.27}] $north_rows
@@ -303,7 +318,7 @@ proc place_port_buffers {} {
       incr beside
     }
   }
-  puts "port buffers: [llength $south] south and [llength $north] north in $south_rows and $north_rows rows, $beside with the access point more than 0.1 um beside their pin"
+  puts "port buffers: [llength $south] south and [llength $north] north in $south_rows and $north_rows rows, $beside with the access point more than 0.1 um beside their pin, $released released"
 }
 
 # After pin_access, counts the port buffers whose access point, as the

@@ -124,13 +124,24 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 set m7 [[ord::get_db_tech] findLayer M7]
 set m4 [[ord::get_db_tech] findLayer M4]
 set m5 [[ord::get_db_tech] findLayer M5]
+#
+# pdngen's offset gives the centre of a pair's first strap (VSS), so a pair
+# covers offset - width/2 to offset + 1.5 width + spacing. Until top-final-5
+# the window was taken from the offset on, so pins sat on the tracks just
+# west of each VSS strap, 0.048 um from it against the 0.072 um that wide M7
+# wires need. 96 of the 105 markers in top-final-5's route report lay within
+# 1 um west of a pair: 60 between a pin wire and a strap, the others between
+# that wire and its neighbour or a partition. A track is now free when its
+# wire clears the pair by the wide spacing and one more track.
 proc free_m7_tracks {left right} {
   global m7_strap_width m7_strap_spacing m7_strap_pitch m7_strap_offset
+  set clearance [expr {0.016 + 0.072 + 0.064}]
+  set low [expr {$m7_strap_offset - $m7_strap_width / 2 - $clearance}]
+  set span [expr {2 * $m7_strap_width + $m7_strap_spacing + 2 * $clearance}]
   set tracks {}
-  set keep_out [expr {2 * $m7_strap_width + $m7_strap_spacing + 0.2}]
   for {set x [expr {ceil(($left - 0.016) / 0.064) * 0.064 + 0.016}]} {$x < $right} {set x [expr {$x + 0.064}]} {
-    set phase [expr {fmod($x - $m7_strap_offset + 0.1 + $m7_strap_pitch, $m7_strap_pitch)}]
-    if {$phase > $keep_out} {
+    set phase [expr {fmod($x - $low + $m7_strap_pitch, $m7_strap_pitch)}]
+    if {$phase > $span} {
       lappend tracks $x
     }
   }

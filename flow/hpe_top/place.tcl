@@ -29,9 +29,28 @@ foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
 # repair: in top-final-1 it had no buffer tree, and the scan-enable pins of the
 # column nodes were the worst of 11,059 slew misses. Its case is lifted for
 # the repair, so it gets a buffer tree like any other net.
+#
+# Slew gets a margin of 25% here, where the repair is quick. top-final-5 read
+# 582 slew pins at sign-off, 454 of them at the OAI22x1 outputs of the AXI
+# write entry merge and their loads, two-pin nets of up to 125 um along the
+# spine; the extraction gave the worst (_40751_/Y, 834.5 ps at SS) 51.0 fF.
+# At the global route the same margin made design repair run for over an
+# hour (top-groute-15). The nets from the stream and AXI pins to their
+# buffers are kept out of this repair: with the margin and without this,
+# the repair left 583 port buffers no longer alone on their pin's net, and
+# 578 buffers beside their pins (top-final-6, first try).
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+set pin_nets [lmap port [get_ports {s_axis_* m_axi_*}] {
+  [[ord::get_db_block] findBTerm [get_full_name $port]] getNet
+}]
+foreach net $pin_nets {
+  $net setDoNotTouch 1
+}
+repair_design -slew_margin 25
+foreach net $pin_nets {
+  $net setDoNotTouch 0
+}
 set_case_analysis 0 [get_ports scan_en]
 place_port_buffers
 detailed_placement
