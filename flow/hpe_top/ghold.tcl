@@ -87,8 +87,21 @@ if {[llength $setup_nets] > 0} {
 }
 puts "ghold: [llength $setup_nets] nets of near-critical setup paths at SS kept from the repair"
 
+# PIN NETS
+# The nets from the stream and AXI pins to their buffers take no delay cell,
+# so that each buffer stays alone under its pin and a hold miss at an input
+# is repaired behind the buffer. In the first try of top-final-6 the repair
+# put delay cells on 286 stream pin nets, and the legaliser then overlapped
+# the buffers that the placement had fixed there (DPL-0033).
+proc keep_pin_nets {keep} {
+  foreach port [get_ports {s_axis_* m_axi_*}] {
+    [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] setDoNotTouch $keep
+  }
+}
+
 global_route -start_incremental
 set old_cells [cell_states]
+keep_pin_nets 1
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
 set_timing_derate -late -data -cell_delay 1.89
 set_timing_derate -late -data -net_delay 1.89
@@ -98,6 +111,7 @@ puts [format "ghold: setup with scaled late data delays after repair %.1f ps" [s
 if {[llength $setup_nets] > 0} {
   unset_dont_touch $setup_nets
 }
+keep_pin_nets 1
 
 # SECOND PASS
 # dont_touch keeps a whole net, also from a delay cell that would split off
@@ -111,6 +125,7 @@ if {$left < 10} {
   puts [format "ghold: hold after the first pass %.1f ps, second pass with no net kept" $left]
   repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20
 }
+keep_pin_nets 0
 set_timing_derate -late -data -cell_delay 1.05
 set_timing_derate -late -data -net_delay 1.05
 set_cell_rules
