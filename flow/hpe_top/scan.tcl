@@ -127,13 +127,37 @@ proc snake {flops} {
 }
 
 # A chain must not end on the first stage of a synchroniser, the flop that
-# takes data from the other clock.
+# takes data from the other clock. The other clock's flop may drive it
+# through inverters or buffers: the scan flops have only QN, and in
+# top-final-6 u_apb_bridge.acknowledge_toggle_q reached
+# u_apb_sync.meta_q[0] through an INVx1, so that chain 63 ended on the
+# synchroniser's first stage and sign-off's crossings check failed. The
+# driver is followed back through single-input cells, up to four.
 proc crossing_flop {inst other} {
   set net [[$inst findITerm D] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [lsearch -exact $other [$iterm getInst]] >= 0} {
+  for {set depth 0} {$depth <= 4 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[lsearch -exact $other $driver] >= 0} {
       return 1
     }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
   }
   return 0
 }
