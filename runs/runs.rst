@@ -120,6 +120,13 @@ part-eco-6     109b372 hpe_part  ECO           --      --       --     --       
 part-final-8   109b372 hpe_part  sign-off      -35.0   -522     +7.2   --         0     56.6% of core   part-route-8.rst
 part-reroute-1 109b372 hpe_part  reconnect     --      --       --     --         0     56.6% of core   part-reconnect-1.rst
 part-final-9   109b372 hpe_part  sign-off      -34.8   -512     +7.3   --         0     56.6% of core   part-reconnect-1.rst
+top-place-10   348c30c hpe_top   placement     +0.6    0        --     not run    --    85% of die      top-final-6.rst
+top-hold-10    348c30c hpe_top   clock tree    -61.0   -1,181   +4.2   not run    --    85% of die      top-final-6.rst
+top-balance-12 348c30c hpe_top   global route  -172.2  -12,521  --     16         --    85% of die      top-final-6.rst
+top-groute-17  348c30c hpe_top   global route  -73.3   -554     -32.4  17         --    85% of die      top-final-6.rst
+top-ghold-8    348c30c hpe_top   global route  -63.7   -1,315   +10.0  14         --    85% of die      top-final-6.rst
+top-route-9    348c30c hpe_top   detail route  --      --       --     --         4     85% of die      top-final-6.rst
+top-final-6    348c30c hpe_top   sign-off      -264.7  -7,320   -2.7   --         4     85% of die      top-final-6.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 429.3 um
@@ -228,3 +235,9 @@ does not show.
 nets that the ECO left open, on the database of ``part-eco-6``, and
 ``part-final-9`` its result, signed off with every group (SIGNOFF OPEN on
 slack and electrical).
+The ``top-*-10`` to ``top-final-6`` rows are one build of the top from its
+floorplan on the views of ``part-final-8``, with the stage scripts of
+commit 3762be3 (the hold repair at the global route ran a second time after
+a legalisation stop, and the detailed route on 12 threads); ``top-final-6``
+was signed off on the views and GDS of ``part-final-9``. The setup of
+``top-ghold-8`` is the stage's report at SS on placement estimates.

@@ -18,19 +18,15 @@ every open or failing item in `signoff/pending` and under "Sign-off results"
 below. The partition's latest run (`part-final-9`, the ECO in two rounds
 and the open net it left routed again) is SIGNOFF OPEN: it meets hold at
 every corner, has 2 slew pins at FF (0.8 ps over) and misses setup by
-34.8 ps (49 endpoints at the intake inputs). The top of
-record (`top-final-5`, built and signed off on the views of `part-final-7`)
-is SIGNOFF FAIL on setup (-224.8 ps), hold (-48.6 ps, 38 endpoints at FF),
-582 slew pins, port-register skew (123.5 ps), 145 router markers and two
-shorts at its pins. The partition's best run so far (`part-final-5`,
--24.2 ps of setup, hold met) was not repeated when the partition was
-rebuilt on a new machine with the same scripts. The top's clock now
-follows the data flow (one trunk along the spine, a tap per column for its
-partitions and spine registers, `runs/top-clock-2.rst`); on the views of
-`part-final-7` it has been judged to the hold repair at global route
-(setup -80.3 ps and hold met there, against -145.2 ps and -32.7 ps for the
-old tree) and has not yet been routed or signed off. What is open is
-listed under "Open items".
+34.8 ps (49 endpoints at the intake inputs). The top of record
+(`top-final-6`, the column clock trunk routed for the first time, on the
+views of `part-final-8` and signed off on those of `part-final-9`) is
+SIGNOFF FAIL: setup -264.7 ps at SS (met at TT and FF), hold -2.7 ps at one
+endpoint at FF, 287 slew pins at SS, 8 clock pins over the clock slew
+limit, 4 router markers and two shorts at the first pin of each row, and a
+scan chain that ends on a synchroniser's first stage (fixed in the scan
+stage since, not yet run in a full build); port-register skew and DRC now
+pass. What is open is listed under "Open items".
 
 ## RTL freeze
 
@@ -54,11 +50,11 @@ from a report, a review or a failing test, named in the commit.
 | latency, last row in to line out | at most 16 cycles | 14 | bench `latency`, 53e1fa6 |
 | partition utilization | 56% | 53.6% placed, 56.6% at global route and at sign-off (56.64% by `make check-floorplan-part`) | part-place-6, part-groute-12, part-final-7 |
 | partition aspect ratio | at most 1.5:1 | 1.48 (122.4 x 181.2 um core) | part-place-3 |
-| top channels between partitions | at most 10 um | 7.236 um (`make check-channels`) | top-place-3, top-final-5 |
-| setup at 1.0 GHz, slow corner | slack >= 0 | partition -34.8 ps at sign-off (49 endpoints, TNS -0.512 ns); top -224.8 ps at sign-off (254 endpoints, TNS -12.34 ns) | part-final-9 (614b9b3), top-final-5 |
-| hold, every corner | slack >= 0 | partition met (+7.3 ps at FF, worst corner); top -48.6 ps at SS, -46.3 ps at TT, -46.7 ps at FF | part-final-9 (614b9b3), top-final-5 |
-| SLVT share | at most 32% of cells | 4.14% partition, 0.93% top, 3.72% overall (`make check-slvt` on the final databases) | part-final-7, top-final-5 |
-| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.58%; top 0.56% (sign-off, over the block pins) | part-final-7, top-final-5 |
+| top channels between partitions | at most 10 um | 7.236 um (`make check-channels`) | top-place-3, top-final-6 |
+| setup at 1.0 GHz, slow corner | slack >= 0 | partition -34.8 ps at sign-off (49 endpoints, TNS -0.512 ns); top -264.7 ps at sign-off (162 endpoints, TNS -7.32 ns; met at TT, +4.0 ps) | part-final-9 (614b9b3), top-final-6 (3762be3) |
+| hold, every corner | slack >= 0 | partition met (+7.3 ps at FF, worst corner); top -2.7 ps at FF (1 endpoint), +2.4 ps at SS, +7.7 ps at TT | part-final-9 (614b9b3), top-final-6 (3762be3) |
+| SLVT share | at most 32% of cells | 4.43% partition, 1.02% top, 4.00% overall (`make check-slvt` on the final databases) | part-final-9, top-final-6 |
+| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.58%; top 0.55% (sign-off, over the block pins) | part-final-9, top-final-6 |
 | no `fakeram_256x128` | none in any netlist, DEF or GDS | none (`make check-withdrawn`) | CI |
 | cells | about 20,000 a partition, 16,000 top | 35,815 a partition, 35,401 top at synthesis and placement | part-place-3, top-place-3 |
 
@@ -72,7 +68,7 @@ cycle.
 ## Sign-off results
 
 Each run below is `signoff run` on the final databases in `func` and
-`shift`; the runs of record (`part-final-7`, `top-final-5`) ran every group
+`shift`; the runs of record (`part-final-9`, `top-final-6`) ran every group
 with `--record`, and every failing item is in `signoff/pending` with its
 figure.
 
@@ -146,77 +142,84 @@ capacitance pin. `part-final-3` failed on setup (-52.9 ps), hold (-5.0 ps),
 band, and `part-final-2` on setup (-35.4 ps), hold (-5.9 ps), 64 slew pins,
 39 router markers and three shorts.
 
-**hpe_top, run `top-final-5`: SIGNOFF FAIL.** The top was built from its
-floorplan on the views of `part-final-7` with the stage scripts of commit
-5a4e4e2 (`runs/top-route-9.rst`): detailed route on 12 threads in
-87 minutes to 105 markers, extraction without the hold ECO (`TOP_ECO=0`),
-GDS merged with that of `part-final-7`. `signoff run
-signoff/hpe_top.toml --record -j 8` with every group: SIGNOFF FAIL, 21 checks passed (62 minutes). The
+**hpe_top, run `top-final-6`: SIGNOFF FAIL.** The top was built from its
+floorplan on the views of `part-final-8` with the stage scripts of commit
+3762be3 (`runs/top-final-6.rst`): the column clock trunk of cc65f43, pin
+tracks clear of the M7 straps, a 25% slew margin at placement and the pin
+nets kept out of repair; detailed route on 12 threads in 39 minutes to 4
+markers, extraction without the hold ECO (`TOP_ECO=0`), GDS merged with
+that of `part-final-9`. `signoff run signoff/hpe_top.toml --record -j 12`
+with every group, on the views of `part-final-9`: SIGNOFF FAIL, 21 checks
+passed (45 minutes). The
 failing and open classes, each in `signoff/pending`:
 
 | class | item | figure |
 |---|---|---|
-| timing | slack, setup func SS | -224.8 ps, 254 endpoints, TNS -12.34 ns (`u_node_col1.head_q[1]` into `u_axi_write.entry0_q[409]`, through an OAI22x1 and three HB3 delay cells, one driving 28.3 fF with 547 ps of slew); output setup -16.5 ps at `m_axi_wstrb[12]` (6 endpoints) |
-| timing | slack, setup func TT | -30.9 ps, 10 endpoints (`m_axi_awready` into `u_axi_write.w_lane_select_q[2]`, through a delay cell) |
-| timing | slack, hold in both modes | -48.6 ps at SS, -46.3 ps at TT, -46.7 ps at FF (13, 19 and 38 endpoints), worst `u_axi_write.aw_select_q[0]` into `u_regs.gen_base[3].high_q[6]` SI |
-| timing | electrical | 582 pins over the 320 ps slew limit at SS (worst 834.5 ps), 134 at TT, 56 at FF; 4 to 5 pins over the capacitance limit |
-| timing | clocks | 580 of 1,692 port registers more than 50 ps from the mean at SS (worst 123.5 ps), 111 clock pins over 60 ps slew at TT (worst 250.7 ps) |
-| layout | routing | 145 markers at the stream and AXI pins (69 M7 and 44 M6 shorts, 10 V6 cut shorts, 10 V6 cut spacing, 10 M7 spacing, 2 M7 end-of-line), 41 shorts in the trace |
-| layout | lvs | two shorts at the north AXI pins, one with VSS and one with VDD |
+| timing | slack, setup func SS | -264.7 ps, 162 endpoints, TNS -7.32 ns: 12 stream inputs through two HB3 delay cells that the hold repair at the global route put behind their port buffers (`s_axis_tdata[456]` into `u_stream_in.beat_data[456]`), then 127 AXI write entries from `u_node_col1.head_q[1]` (-147.3 ps); output setup -18.8 ps at `scan_out[21]` (2 endpoints) |
+| timing | slack, hold | -2.7 ps at FF in both modes (1 endpoint, a scan input in `u_broadcast`); met at SS (+2.4 ps) and TT (+7.7 ps) |
+| timing | electrical | 287 pins over the 320 ps slew limit at SS (worst 618.4 ps, a stream input register's D), 83 at TT, 23 at FF; 10 pins over the capacitance limit (delay cells of the hold repair) |
+| timing | clocks | 8 clock pins over 60 ps of slew at TT (worst 101.6 ps); port-register skew passes |
+| layout | routing, lvs | 4 markers and 2 shorts, all at the first pin of each row (`s_axis_tdata[0]`, `m_axi_wdata[0]`), whose wire the router took down to M6 inside the partition to reach a channel track |
+| project | crossings | scan chain 63 ends on a synchroniser's first stage (`u_apb_bridge.u_apb_sync.meta_q[0]`), behind an inverter that the scan stage did not look through; fixed in the scan stage (95ff34d), not yet run in a full build |
 | project | levels | the partition's own run is OPEN |
-| layout | drc | on 448 of the die's 2,236 windows: M7.AUX.3 (M7 may not bend) at 8 places, V6.S.1-2-3 at 7 and V6.W.1 at 4, all at the stream and north AXI pins |
-| project | macros | failed only on its pending row, which named the LEF difference of `top-final-4` and is now removed: the check itself passes |
+| layout | drc | failed only on its pending row, which named `top-final-5`'s markers at the pins: the deck passed on 448 of the die's 2,236 windows, and the row is removed |
 
-Against `top-final-4`, hold misses fell from 1,820 endpoints at FF to 38
-and from -109.9 ps to -48.6 ps, the router markers from 414 to 145, and the
-macros check passes, since the top is now built on the views it is signed
-off with. Setup is 20.3 ps worse: the hold repair at global route still put
-delay cells on slow-critical paths, although the nets of the slow corner's
-near-critical paths were kept from it, since that list was read on the
-global route's parasitics and missed the paths that decide
-(`runs/top-route-9.rst`). Of the 582 slew pins at SS, 454 are driven by OAI22x1
-gates; the top has no repair of slew after its hold stage. Passing in the
-same run: lock, size, structure, equivalence, crossings, design, bench,
-coverage (99.3% of lines, 98.6% of branches), mutants, gate-level
-simulation, RTL match, placement, grid, parasitics, corners, power
-(234.1 mW at TT), IR drop (0.56% against 2.25%), SDC, constraints,
-exceptions and goals. Setup at FF passes (+45.0 ps), and shift mode meets
-setup at every corner.
+Against `top-final-5`: hold from -48.6 ps (38 endpoints at FF) to -2.7 ps
+(1), setup at TT from -30.9 ps to +4.0 ps, slew pins at SS from 582 to
+287, router markers from 105 (145 at sign-off) to 4, the DRC at the pins
+passes, LVS keeps two shorts but at the first pin of each row alone
+(`top-final-5`: six AXI pins joined to the supplies), and the
+port-register skew (580 registers over 50 ps from the mean) now passes.
+Setup at SS is 39.9 ps worse, on input paths that had 315 ps to spare
+before the hold repair put two HB3 cells (534 ps at SS) on them: the
+repair checks setup against the worst slack of the design, which its
+scaled estimate already put at -470.9 ps elsewhere, so it may take any
+path down to that. Passing in the same run: lock, size, structure,
+design, equivalence, bench, coverage (99.3% of lines, 98.6% of branches),
+gate-level simulation, placement, power (234.3 mW at TT), grid,
+parasitics, corners, macros, RTL match, mutants, exceptions, constraints,
+SDC, IR drop (0.55% against 2.25%) and goals.
 
-`top-final-4` (views of `part-final-5`, routed on the LEF of
-`part-final-3`, `runs/top-route-7.rst`) was SIGNOFF FAIL with 21 checks
-passed: setup -204.5 ps (324 endpoints), hold -109.9 ps (1,820 endpoints),
-571 slew pins, port skew 104.1 ps, 414 router markers, one LVS short and the
-macros check.
+`top-final-5` (views of `part-final-7`, old clock tree,
+`runs/top-route-9.rst`) was SIGNOFF FAIL with 21 checks passed: setup
+-224.8 ps (254 endpoints), hold -48.6 ps, 582 slew pins, port skew
+123.5 ps, 145 router markers, two LVS shorts and DRC at 19 places at the
+pins.
 
-![routed top, eight partitions around the spine](runs/hpe_top_final.png)
+![routed top (`top-final-6`), eight partitions around the spine](runs/hpe_top_final.png)
 
-On `part-final-7` with `top-final-5` the scan shift through all 64 chains
-of the top (69,760 flops with the partitions), the SLVT share, the channel
-widths, the withdrawn-memory check and the four-state run pass, and so do
-the partition's floorplan and scan checks.
+On `part-final-9` with `top-final-6` the scan shift through all 64 chains
+of the top (69,760 flops with the partitions, `make check-scan-top`, 18
+minutes), the SLVT share and the channel widths pass. The
+withdrawn-memory check, the four-state run and the partition's floorplan
+and scan checks were last run on `part-final-7` with `top-final-5`, and
+passed.
 
 **Flat timing** (`make check-flat` on the netlists and SPEF of
-`part-final-7` and `top-final-5`, about 55 minutes beside the top's sign-off):
+`part-final-9` and `top-final-6`, 52 minutes beside the top's sign-off):
 it fails, on the top's own paths. Figures in ps, flat against the level
 alone:
 
 | corner, mode | setup WNS | hold WNS | hold inside the partitions | clock skew over all 69,680 registers and 72 SRAMs |
 |---|---|---|---|---|
-| SS func | -224.8 (top) | -48.6 (top) | -3.8 (`u_part0`) against -2.2 alone | 198.3 (559.0 to 757.3) |
-| SS shift | +155.3 | -48.6 | -3.8 | 198.3 |
-| TT func | -15.1 flat, -30.9 top alone | -46.3 | -3.4 against +0.3 alone | 180.6 |
-| TT shift | +220.1 | -46.3 | -3.4 | 180.6 |
-| FF func | +50.3 | -46.7 | -8.7 against -6.8 alone | 174.0 |
-| FF shift | +255.7 | -46.7 | -8.7 | 174.0 |
+| SS func | -242.3 flat, -264.7 top alone | -21.3 flat, +2.4 top alone | +30.0 against +14.6 alone | 129.6 (540.7 to 670.3) |
+| SS shift | +185.2 | -21.3 | +30.0 | 129.6 |
+| TT func | +14.0 flat, +4.0 top alone | -2.9 flat, +7.7 top alone | +17.2 against +11.4 alone | 115.0 |
+| TT shift | +238.9 | -2.9 | +17.2 | 115.0 |
+| FF func | +143.3 | -3.0 flat, -2.7 top alone | +5.9 against +7.3 alone | 110.7 |
+| FF shift | +268.8 | -3.0 | +5.9 | 110.7 |
 
-At SS in func, setup inside `u_part0` and `u_part4` is -54.0 and -62.7 ps
-flat, and -13.3 ps in the six others, against -36.9 ps alone: the top
-drives some partition inputs later than their budget and others earlier.
-The worst path across a partition edge reads -74.7 ps flat at SS. The
-partitions' insertion delay is 278 to 299 ps longer flat than alone at
-SS, the top's latency to their clock pins. The
-full table is in `build/flat/run/summary.txt`.
+At SS in func, setup inside `u_part0` and `u_part4` is -58.3 and -78.3 ps
+flat, -43.4 ps in `u_part3` and -14.0 ps in the five others, against
+-34.8 ps alone: the top drives some partition inputs later than their
+budget and others earlier. The worst path across a partition edge reads
+-78.3 ps flat at SS. The worst hold flat at SS is a stream input
+(`s_axis_tdata[293]` into `u_stream_in.beat_data[293]`, -21.3 ps): the
+register at the mean clock arrival, from which the input budgets count,
+is 23.4 ps earlier flat (595.5 ps) than at the top alone (618.9 ps),
+since the mean then includes the partitions' registers. The clock skew
+over all registers fell from 198.3 ps (`top-final-5`) to 129.6 ps at SS.
+The full table is in `build/flat/run/summary.txt`.
 
 ## Tools
 
@@ -288,47 +291,37 @@ stage's flush-issue flag (the flush completion also needs every partition's
 
 ## Open items
 
-- Top clock: the column trunk of commit cc65f43 (`runs/top-clock-2.rst`)
-  has been judged to the hold repair at global route, on the views of
-  `part-final-7`, and has not been routed or signed off. Against the old
-  tree it cut the hold misses before the tree's repair from 1,081 to 468
-  endpoints (-98.4 to -77.1 ps), those before the repair at global route
-  from -145.4 to -46.8 ps (TNS -67.8 to -10.7 ns), the global route's
-  overflow from 38 to 20, and setup after that repair from -145.2 to
-  -80.3 ps on placement estimates (`top-ghold-7` against `top-ghold-6`).
-  The column chains are within 25 ps of their partitions at SS and 20 ps at
-  FF, and no chain length meets both corners, since the chains' buffers
-  slow down more at SS than the partitions' trees. The worst setup path at
-  the global route (-125.2 ps, `m_axi_wready` into the AXI lane select) is
-  an ungated register clocked early there. Setting the ungated chains
-  again on the global route's parasitics stopped with a floating point
-  exception in `insert_buffer` after the global route (`top-balance-10`,
-  `-11`) and was taken out again; removing buffers there runs.
-- Top port skew: `flow/hpe_top/skew.tcl` reads every register pair across a
-  partition pin within 50 ps at the tree (-48.3 to +10.3 ps at SS, -15.2 to
-  +33.3 ps at FF, `top-hold-9`). After the balance stage it reads placement
-  estimates while the chains were set on the global route's parasitics, so
-  its later figures do not judge the clock; flat timing of a routed top
-  does. The share of common clock path on the worst paths is not measured.
-- Top setup and hold of record are those of `top-final-5` (-224.8 ps and
-  -48.6 ps, old tree): the hold repair at global route times the fast
-  corner alone, with the late data delays scaled and the nets of paths
-  within 100 ps of failing at SS kept from it (`runs/top-route-9.rst`).
-  A repair with both corners loaded has not been tried, since hold at a
-  hardened view read 75 ps better with both corners in one session.
-- Top slew: 582 pins at SS in `top-final-5`, 454 of them driven by OAI22x1
-  gates. Design repair at the global route with 20% margins had not ended
-  after 70 minutes (`top-groute-15`) and was taken out again; the ECO's
-  driver sizing (`size_slew_drivers`) is not run at the top, and an
-  OAI22x1 has no stronger equivalent.
-- Top clocks of record: 580 of 1,692 port registers more than 50 ps from
-  the mean and 111 clock pins over 60 ps of slew at TT in `top-final-5`.
-  The column trunk padded 4 port registers at the tree, against 211.
-- Top pins: 145 router markers and two LVS shorts at the stream and north
-  AXI pins in `top-final-5`; 68 of the markers are pin wires against VDD or
-  VSS straps, 22 against a partition's obstruction on M6, and 55 between
-  neighbouring pin wires on M7. The floorplan's pin tracks have not been
-  changed.
+- Top setup at SS (`top-final-6`, -264.7 ps): the hold repair at the
+  global route times the fast corner alone with scaled late delays, and
+  checks setup against the design's worst slack, which the scaled estimate
+  puts at -470.9 ps; it therefore took stream input paths with 315 ps to
+  spare down by 534 ps (two HB3 cells behind the port buffers, needed
+  because the input budget counts from a reference register whose clock
+  gets no common-path credit). Hold repair with both corners loaded and a
+  per-path setup margin has not been tried. The AXI write entries from
+  `u_node_col1.head_q[1]` (-147.3 ps) are the next class, as in
+  `top-final-5`.
+- Top hold: -2.7 ps at one scan input at FF (`top-final-6`), the hold ECO
+  on the routed top (`TOP_ECO=1`) was not run.
+- Top slew: 287 pins at SS, 83 at TT, 23 at FF, and 10 capacitance pins on
+  delay cells of the hold repair (`top-final-6`; 582 at SS in
+  `top-final-5`). The 25% slew margin at placement is in; nothing repairs
+  slew after the hold stage.
+- Top clock: the column trunk (commit cc65f43, `runs/top-clock-2.rst`) is
+  routed and signed off in `top-final-6`: port-register skew passes (580
+  registers over 50 ps in `top-final-5`); 8 clock pins are over 60 ps of
+  slew at TT (worst 101.6 ps at `part_reset_n_q[1]`). The column chains
+  sit 15 to 20 ps on either side of their partitions at the tree (early at
+  SS, late at FF), since no chain length meets both corners. The share of
+  common clock path on the worst paths is not measured.
+- Top pins: 4 router markers and two LVS shorts remain at the first pin of
+  each row (`s_axis_tdata[0]`, `m_axi_wdata[0]`), 0.144 um inside the west
+  edge of `u_part1` and `u_part5`, whose wires the router took down to M6
+  inside the partition to reach an M7 track in the channel. The floorplan
+  has not been changed for them.
+- Top scan: chain 63 ends on a synchroniser's first stage in
+  `top-final-6`; the scan stage's fix (95ff34d) was checked on the scan
+  stage alone and has not run in a full build.
 - Partition setup: -34.8 ps at the intake inputs (`bc_radix[17]` into
   `u_intake.second_row[64]`) in `part-final-9`, -36.9 ps in `part-final-7`. Sign-off times the input
   budget from the reference register at the mean arrival, and on the
@@ -352,10 +345,12 @@ stage's flush-issue flag (the flush completion also needs every partition's
   the stage after it (`part-reroute-1`, 35 minutes). The two scan-enable
   pins at FF are on a net driven by a BUFx24; splitting its loads would
   take another ECO and has not been tried.
-- Partition views: the views of `part-final-7`, on which `top-final-5` was
-  built and signed off, read the SPEF after the SDC, and their
-  clock-to-output arcs are 12.0 to 16.8 ps early. `views.tcl` now reads the
-  SPEF first; no top has run on such views yet.
+- Partition views: `top-final-6` was built on the views of `part-final-8`
+  (each corner in a session of its own, the SPEF read before the SDC) and
+  signed off on those of `part-final-9`, which differs by one net routed
+  again at a port. `make` writes the views again whenever the partition's
+  final database changes, and every top stage then runs again from the
+  floorplan.
 - Partition stamps carry `NUM_CORES`, so a make call with another value
   builds the partition again from the floorplan. That happened once in this
   work, in a scratch folder, and was stopped before placement.
@@ -374,10 +369,15 @@ stage's flush-issue flag (the flush completion also needs every partition's
   its hold repair at global route on 8 threads, 87 minutes of detailed route on 12 and
   about 10 minutes of extraction and GDS (`top-final-5`), and sign-off of
   the top 62 minutes at `-j 8` with every group, most of it in drc. Together that is more
-  than one working session.
-- Flat timing on `part-final-7` and `top-final-5` fails on the top's own
+  than one working session. In `top-final-6` the top's stages took about
+  2 h 15 min from the floorplan (place about 8 minutes, balance 19, global
+  route 33, hold repair at the global route 24, detailed route 39 on 12
+  threads), and its sign-off 45 minutes at `-j 12`.
+- Flat timing on `part-final-9` and `top-final-6` fails on the top's own
   setup and hold; inside the partitions, `u_part0` and `u_part4` read
-  setup -54.0 and -62.7 ps flat against -36.9 ps alone, since the top
-  drives some of their inputs later than the budget.
+  setup -58.3 and -78.3 ps flat against -34.8 ps alone, since the top
+  drives some of their inputs later than the budget, and the stream inputs
+  read hold -21.3 ps at SS flat, since the budgets' reference register
+  moves with the mean arrival.
 - Coverage of the top bench was last measured in CI at 99.3% of lines and
   98.6% of branches; the partition's run measured 100% of both.
