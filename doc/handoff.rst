@@ -16,6 +16,14 @@ are listed in ``signoff/pending``. Every figure below that comes from these two
 runs therefore comes from levels that are not signed off, and it may change
 when they are.
 
+The latest runs of both levels are ``part-final-9`` (the partition's open net
+after the ECO routed again, SIGNOFF OPEN on setup and slew) and
+``top-final-6`` (the column clock trunk routed, SIGNOFF FAIL on setup, one
+hold endpoint, slew, clock slew, two pin shorts and a scan chain end), whose
+sign-off figures are in the README. ``make handoff`` has not been run on them,
+so the views and every figure in this note are still those of
+``part-final-7`` and ``top-final-5``.
+
 Runs of record
 --------------
 

@@ -31,9 +31,10 @@ foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
 # the repair, so it gets a buffer tree like any other net.
 #
 # Slew gets a margin of 25% here, where the repair is quick. top-final-5 read
-# 582 slew pins at sign-off, 454 of them at the OAI22x1 outputs of the AXI
-# write entry merge and their loads, two-pin nets of up to 125 um along the
-# spine; the extraction gave the worst (_40751_/Y, 834.5 ps at SS) 51.0 fF.
+# 582 slew pins at sign-off, 454 of them driven by OAI22x1 gates. The worst
+# (_40751_/Y into _40752_/B1, 834.5 ps at SS) is a two-pin net of 125 um
+# along the spine in the AXI write entries' merge, which the extraction
+# gave 51.0 fF. top-final-6, with the margin, read 287.
 # At the global route the same margin made design repair run for over an
 # hour (top-groute-15). The nets from the stream and AXI pins to their
 # buffers are kept out of this repair: with the margin and without this,
