@@ -30,6 +30,18 @@ set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
     set inst
   }]]
 balance_columns $partitions -global_routing balance
+
+# EARLY LAUNCH (early_launch.tcl)
+# Here and not in the repair's session, since repair after clock pin moves
+# in the same session stops with EST-0104. A 20 ps margin on both sides of
+# the register, moves of at least 15 ps, and at most 16 registers.
+source [file join [file dirname [info script]] early_launch.tcl]
+report_worst_slack -max
+report_tns -max
+set moved [early_launch -global_routing 20.0 15.0 16 balance]
+puts "balance: $moved registers clocked earlier"
+report_worst_slack -max
+report_tns -max
 set report [open $build/reports/balance_clock.rpt w]
 puts $report [column_report $partitions]
 close $report

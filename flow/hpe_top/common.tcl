@@ -737,24 +737,36 @@ proc apply_clock_edits {parasitics pads moves prefix} {
   return $count
 }
 
-proc balance_gated_groups {parasitics balance_step prefix stage} {
+proc balance_gated_groups {parasitics balance_step prefix stage {lead 0} {led {}}} {
   set block [ord::get_db_block]
   set arrivals [register_arrivals slow]
   set target [mean [dict values $arrivals]]
   set pads {}
   set moves {}
+  set led_groups 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
     set times {}
+    set inputs 0
     foreach sink [downstream $gated] {
       if {[dict exists $arrivals $sink]} {
         lappend times [dict get $arrivals $sink]
+        if {[dict exists $led $sink]} {
+          incr inputs
+        }
       }
     }
     if {$times eq ""} continue
-    set offset [expr {[mean $times] - $target}]
+    # A group whose registers mostly capture stream or AXI inputs is set
+    # ahead of the mean by the lead (see INPUT REGISTERS).
+    set group_target $target
+    if {2 * $inputs > [llength $times]} {
+      set group_target [expr {$target - $lead}]
+      incr led_groups
+    }
+    set offset [expr {[mean $times] - $group_target}]
     set gate [$inst getName]
     if {$offset > $balance_step / 2} {
       set wanted [expr {[pin_latency $gate/CLK] - $offset}]
@@ -778,7 +790,7 @@ proc balance_gated_groups {parasitics balance_step prefix stage} {
   }
   set gate_buffers [apply_clock_edits $parasitics $pads $moves $prefix]
   set times [dict values [register_arrivals slow]]
-  puts "$stage: gated groups to [format %.1f $target] ps, $gate_buffers buffers, [llength $moves] gates moved up, registers [format %.1f [tcl::mathfunc::min {*}$times]] to [format %.1f [tcl::mathfunc::max {*}$times]] ps"
+  puts "$stage: gated groups to [format %.1f $target] ps ($led_groups of input registers to [format %.1f [expr {$target - $lead}]] ps), $gate_buffers buffers, [llength $moves] gates moved up, registers [format %.1f [tcl::mathfunc::min {*}$times]] to [format %.1f [tcl::mathfunc::max {*}$times]] ps"
 }
 
 # PORT REGISTERS
@@ -790,6 +802,33 @@ proc balance_gated_groups {parasitics balance_step prefix stage} {
 # moved up its chain of clock buffers if late. A buffer's delay at the fast
 # corner is taken to scale like the mean arrival. Returns the mean arrivals
 # at the slow and the fast corner from before the edits.
+# INPUT REGISTERS
+# Stream and AXI inputs have a minimum input delay of 0 against the mean
+# register arrival, so their capture registers meet hold only when they are
+# clocked no later than the mean, less the derates on both clock paths (a
+# reference pin gets no common-path credit), the uncertainty and the flop's
+# hold time. In top-final-6 the stream input registers were clocked within
+# the port-register window but after the mean: on the global route at FF
+# u_stream_in.beat_data[475] was clocked at 465.7 ps against the reference
+# register's 390.1 ps and missed hold by 28.5 ps over 3,100 endpoints' repair,
+# and the repair's two HB3 delay cells then cost 534 ps at SS (setup -264.7
+# ps at sign-off). Their groups are therefore set ahead of the mean by a
+# lead that keeps them inside sign-off's window of 50 ps.
+proc input_registers {} {
+  set inputs [get_ports -filter "direction == input" {s_axis_* m_axi_*}]
+  set names [dict create]
+  foreach end [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+    if {[$end is_check]} {
+      dict set names [[sta::sta_to_db_inst [[$end pin] instance]] getName] 1
+    }
+  }
+  find_timing_paths -path_delay max -group_path_count 1
+  if {[dict size $names] == 0} {
+    error "input_registers: no register captures a stream or AXI input"
+  }
+  return $names
+}
+
 proc port_registers {} {
   set inputs [get_ports -filter "direction == input" {s_axis_* m_axi_* scan_in*}]
   set outputs [get_ports -filter "direction == output" {s_axis_* m_axi_* scan_out*}]
@@ -827,7 +866,7 @@ proc pin_latencies {name} {
   return $found
 }
 
-proc balance_port_registers {parasitics balance_step window prefix stage} {
+proc balance_port_registers {parasitics balance_step window prefix stage {lead 0} {led {}}} {
   set block [ord::get_db_block]
   set port_names [port_registers]
   set slow_arrivals [register_arrivals slow]
@@ -836,6 +875,7 @@ proc balance_port_registers {parasitics balance_step window prefix stage} {
   set fast_mean [mean [dict values $fast_arrivals]]
   set slow_step $balance_step
   set fast_step [expr {$balance_step * $fast_mean / $slow_mean}]
+  set fast_lead [expr {$lead * $fast_mean / $slow_mean}]
   set port_pads {}
   set port_moves {}
   set checked 0
@@ -844,6 +884,15 @@ proc balance_port_registers {parasitics balance_step window prefix stage} {
     incr checked
     set slow_offset [expr {[dict get $slow_arrivals $name] - $slow_mean}]
     set fast_offset [expr {[dict get $fast_arrivals $name] - $fast_mean}]
+    # An input register may lie anywhere from the window after the mean to
+    # the window before its lead, so the led groups' registers stay where
+    # their gate puts them; one outside that range is brought to the lead.
+    if {[dict exists $led $name]} {
+      if {$slow_offset <= $window && $fast_offset <= $window
+          && $slow_offset >= -$lead - $window && $fast_offset >= -$fast_lead - $window} continue
+      set slow_offset [expr {$slow_offset + $lead}]
+      set fast_offset [expr {$fast_offset + $fast_lead}]
+    }
     if {max(abs($slow_offset), abs($fast_offset)) <= $window} continue
     if {$slow_offset < 0} {
       set best 0

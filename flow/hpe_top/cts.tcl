@@ -192,10 +192,16 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 set balance_step 28.0
-balance_gated_groups -placement $balance_step clkbal cts
+# The registers of stream and AXI inputs lead the mean by 25 ps at SS (about
+# 20 ps at FF), so that with the 20 ps window and the drift of the routed
+# clock nets they stay inside sign-off's 50 ps (INPUT REGISTERS in common.tcl).
+set input_lead 25.0
+set led [input_registers]
+puts "cts: [dict size $led] registers capture stream or AXI inputs"
+balance_gated_groups -placement $balance_step clkbal cts $input_lead $led
 balance_ungated -placement cts
 balance_columns $partitions -placement cts
-balance_port_registers -placement $balance_step 20.0 clkport cts
+balance_port_registers -placement $balance_step 20.0 clkport cts $input_lead $led
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -182,6 +182,35 @@ proc row_ports {data strobe rows} {
   }
   return $ports
 }
+# A pin track keeps 2 um from the side edges of the partitions. In
+# top-final-6 the first pin of each row (s_axis_tdata[0], m_axi_wdata[0]) lay
+# on the track at x = 129.744 um, 0.144 um inside the west edge of u_part1
+# and u_part5: the router took each wire down to M6 inside the partition to
+# reach an M7 track in the channel, and both shorted to a supply rail (the
+# top's only 4 router markers and its 2 LVS shorts).
+set edge_clearance 2.0
+proc clear_of_partition_edges {tracks} {
+  global column_pitch part_width edge_clearance
+  set edges {}
+  for {set column 0} {$column < 4} {incr column} {
+    lappend edges [expr {$column * $column_pitch}] [expr {$column * $column_pitch + $part_width}]
+  }
+  set kept {}
+  foreach x $tracks {
+    set near 0
+    foreach edge $edges {
+      if {abs($x - $edge) < $edge_clearance} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend kept $x
+    }
+  }
+  return $kept
+}
+
 set stream_rows [row_ports s_axis_tdata s_axis_tkeep 4]
 set stream_ports [concat [lrange $stream_rows 0 287] {s_axis_tvalid s_axis_tready s_axis_tlast} [lrange $stream_rows 288 end]]
 set axi_rows [row_ports m_axi_wdata m_axi_wstrb 4]
@@ -192,13 +221,13 @@ set axi_ports [concat [lrange $axi_rows 0 287] $axi_control [lrange $axi_rows 28
 # pins leave it free.
 set clock_gap 12.0
 set south_tracks {}
-foreach x [free_m7_tracks $middle_left $middle_right] {
+foreach x [clear_of_partition_edges [free_m7_tracks $middle_left $middle_right]] {
   if {abs($x - $centre) > $clock_gap / 2} {
     lappend south_tracks $x
   }
 }
 place_row $stream_ports $south_tracks south M7
-place_row $axi_ports [free_m7_tracks $middle_left $middle_right] north M7
+place_row $axi_ports [clear_of_partition_edges [free_m7_tracks $middle_left $middle_right]] north M7
 
 # M4 and M5 pins are one wire wide (0.024 um). The deck's width table
 # (M4.W.3, M5.W.3) rejects 0.048 um, which the DRC of top-final-2 marked at

@@ -125,6 +125,33 @@ if {$left < 10} {
   puts [format "ghold: hold after the first pass %.1f ps, second pass with no net kept" $left]
   repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20
 }
+
+# DELAY CELLS ON SLOW PATHS
+# Counted with the scaled late delays still set: a new delay cell whose
+# output fails setup there is on a path that the slow corner may fail.
+set late_cells {}
+set new_cells 0
+set worst_cell ""
+set worst_slack 1e9
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_cells $name]} continue
+  incr new_cells
+  set output [get_pins -quiet $name/Y]
+  if {$output eq ""} continue
+  set slack [get_property $output slack_max]
+  if {![string is double -strict $slack]} continue
+  if {$slack < 0} {
+    lappend late_cells $name
+  }
+  if {$slack < $worst_slack} {
+    set worst_slack $slack
+    set worst_cell $name
+  }
+}
+puts [format "ghold: %d of %d new cells fail setup with scaled late delays (worst %.1f ps at %s)" \
+  [llength $late_cells] $new_cells $worst_slack $worst_cell]
+
 keep_pin_nets 0
 set_timing_derate -late -data -cell_delay 1.05
 set_timing_derate -late -data -net_delay 1.05
