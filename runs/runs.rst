@@ -127,6 +127,12 @@ top-groute-17  348c30c hpe_top   global route  -73.3   -554     -32.4  17       
 top-ghold-8    348c30c hpe_top   global route  -63.7   -1,315   +10.0  14         --    85% of die      top-final-6.rst
 top-route-9    348c30c hpe_top   detail route  --      --       --     --         4     85% of die      top-final-6.rst
 top-final-6    348c30c hpe_top   sign-off      -264.7  -7,320   -2.7   --         4     85% of die      top-final-6.rst
+part-place-7   109b372 hpe_part  placement     -0.9    -1.0     -10.1  not run    --    53.5% of core   part-intake-region.rst
+part-cts-9     109b372 hpe_part  clock tree    -1.4    -1.6     +7.9   not run    --    55.7% of core   part-intake-region.rst
+part-groute-14 109b372 hpe_part  global route  -36.8   -2,049   +7.5   0          --    56.3% of core   part-intake-region.rst
+part-place-8   109b372 hpe_part  placement     -2.6    -3.1     -11.0  not run    --    53.5% of core   part-intake-region.rst
+part-cts-10    109b372 hpe_part  clock tree    -38.2   -38.2    +6.2   not run    --    55.8% of core   part-intake-region.rst
+part-groute-15 109b372 hpe_part  global route  -0.7    -0.8     +11.3  0          --    56.2% of core   part-intake-region.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 429.3 um
@@ -241,3 +247,8 @@ commit 3762be3 (the hold repair at the global route ran a second time after
 a legalisation stop, and the detailed route on 12 threads); ``top-final-6``
 was signed off on the views and GDS of ``part-final-9``. The setup of
 ``top-ghold-8`` is the stage's report at SS on placement estimates.
+``part-place-7`` to ``part-groute-15`` are trials of a placement region
+for the intake rows, run stage by stage in a scratch folder at 6 threads
+from the scan database of ``part-final-9``'s build; the region is not in
+the flow, and none of them was routed. Their clock tree rows give the tree
+stage's own report.
