@@ -133,6 +133,14 @@ part-groute-14 109b372 hpe_part  global route  -36.8   -2,049   +7.5   0        
 part-place-8   109b372 hpe_part  placement     -2.6    -3.1     -11.0  not run    --    53.5% of core   part-intake-region.rst
 part-cts-10    109b372 hpe_part  clock tree    -38.2   -38.2    +6.2   not run    --    55.8% of core   part-intake-region.rst
 part-groute-15 109b372 hpe_part  global route  -0.7    -0.8     +11.3  0          --    56.2% of core   part-intake-region.rst
+top-place-11   348c30c hpe_top   placement     +1.0    0        --     not run    --    85% of die      top-final-7.rst
+top-hold-11    348c30c hpe_top   clock tree    -48.0   -1,075   +2.4   not run    --    85% of die      top-final-7.rst
+top-groute-18  348c30c hpe_top   GR, stopped   -190.4  -7,842   --     --         --    85% of die      top-final-7.rst
+top-balance-14 348c30c hpe_top   global route  -144.9  -2,951   --     11         --    85% of die      top-final-7.rst
+top-groute-19  348c30c hpe_top   global route  -93.4   -437     -57.3  19         --    85% of die      top-final-7.rst
+top-ghold-9    348c30c hpe_top   global route  -31.7   -590     +9.6   23         --    85% of die      top-final-7.rst
+top-route-10   348c30c hpe_top   detail route  --      --       --     --         0     85% of die      top-final-7.rst
+top-final-7    348c30c hpe_top   sign-off      -224.1  -3,206   -16.1  --         0     85% of die      top-final-7.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 429.3 um
@@ -252,3 +260,10 @@ for the intake rows, run stage by stage in a scratch folder at 6 threads
 from the scan database of ``part-final-9``'s build; the region is not in
 the flow, and none of them was routed. Their clock tree rows give the tree
 stage's own report.
+The ``top-*-11`` to ``top-final-7`` rows are one build of the top from its
+floorplan on the views of ``part-final-9``, with the stage scripts of
+commit 23b7e25. ``top-groute-18`` ran the early launch in the global route
+stage and stopped in its repair with EST-0104; its figures are those before
+the launch, and the balance stage before it (whose log was overwritten) was
+run again with the launch as ``top-balance-14``. The setup of
+``top-ghold-9`` is the stage's report at SS on placement estimates.

@@ -19,14 +19,12 @@ below. The partition's latest run (`part-final-9`, the ECO in two rounds
 and the open net it left routed again) is SIGNOFF OPEN: it meets hold at
 every corner, has 2 slew pins at FF (0.8 ps over) and misses setup by
 34.8 ps (49 endpoints at the intake inputs). The top of record
-(`top-final-6`, the column clock trunk routed for the first time, on the
-views of `part-final-8` and signed off on those of `part-final-9`) is
-SIGNOFF FAIL: setup -264.7 ps at SS (met at TT and FF), hold -2.7 ps at one
-endpoint at FF, 287 slew pins at SS, 8 clock pins over the clock slew
-limit, 4 router markers and two shorts at the first pin of each row, and a
-scan chain that ends on a synchroniser's first stage (fixed in the scan
-stage since, not yet run in a full build); port-register skew and DRC now
-pass. What is open is listed under "Open items".
+(`top-final-7`, built and signed off on the views of `part-final-9`) is
+SIGNOFF OPEN: setup -224.1 ps at SS (82 endpoints, met at TT and
+FF), hold -16.1 ps at FF (37 endpoints), 247 slew pins at SS, 399 port
+registers more than 50 ps from the mean arrival and 23 clock pins over the
+clock slew limit. Routing (no router marker), LVS, DRC and clock-domain
+crossings now pass. What is open is listed under "Open items".
 
 ## RTL freeze
 
@@ -50,11 +48,11 @@ from a report, a review or a failing test, named in the commit.
 | latency, last row in to line out | at most 16 cycles | 14 | bench `latency`, 53e1fa6 |
 | partition utilization | 56% | 53.6% placed, 56.6% at global route and at sign-off (56.64% by `make check-floorplan-part`) | part-place-6, part-groute-12, part-final-7 |
 | partition aspect ratio | at most 1.5:1 | 1.48 (122.4 x 181.2 um core) | part-place-3 |
-| top channels between partitions | at most 10 um | 7.236 um (`make check-channels`) | top-place-3, top-final-6 |
-| setup at 1.0 GHz, slow corner | slack >= 0 | partition -34.8 ps at sign-off (49 endpoints, TNS -0.512 ns); top -264.7 ps at sign-off (162 endpoints, TNS -7.32 ns; met at TT, +4.0 ps) | part-final-9 (614b9b3), top-final-6 (3762be3) |
-| hold, every corner | slack >= 0 | partition met (+7.3 ps at FF, worst corner); top -2.7 ps at FF (1 endpoint), +2.4 ps at SS, +7.7 ps at TT | part-final-9 (614b9b3), top-final-6 (3762be3) |
-| SLVT share | at most 32% of cells | 4.43% partition, 1.02% top, 4.00% overall (`make check-slvt` on the final databases) | part-final-9, top-final-6 |
-| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.58%; top 0.55% (sign-off, over the block pins) | part-final-9, top-final-6 |
+| top channels between partitions | at most 10 um | 7.236 um (`make check-channels`) | top-place-3, top-final-7 |
+| setup at 1.0 GHz, slow corner | slack >= 0 | partition -34.8 ps at sign-off (49 endpoints, TNS -0.512 ns); top -224.1 ps at sign-off (82 endpoints, TNS -3.21 ns; met at TT, +62.9 ps) | part-final-9 (614b9b3), top-final-7 (23b7e25) |
+| hold, every corner | slack >= 0 | partition met (+7.3 ps at FF, worst corner); top -16.1 ps at FF (37 endpoints), -1.9 ps at TT (1 endpoint), +5.3 ps at SS | part-final-9 (614b9b3), top-final-7 (23b7e25) |
+| SLVT share | at most 32% of cells | 4.43% partition, 1.07% top, 4.00% overall (`make check-slvt` on the final databases) | part-final-9, top-final-7 |
+| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.58%; top 0.58% (sign-off, over the block pins) | part-final-9, top-final-7 |
 | no `fakeram_256x128` | none in any netlist, DEF or GDS | none (`make check-withdrawn`) | CI |
 | cells | about 20,000 a partition, 16,000 top | 35,815 a partition, 35,401 top at synthesis and placement | part-place-3, top-place-3 |
 
@@ -68,7 +66,7 @@ cycle.
 ## Sign-off results
 
 Each run below is `signoff run` on the final databases in `func` and
-`shift`; the runs of record (`part-final-9`, `top-final-6`) ran every group
+`shift`; the runs of record (`part-final-9`, `top-final-7`) ran every group
 with `--record`, and every failing item is in `signoff/pending` with its
 figure.
 
@@ -142,6 +140,42 @@ capacitance pin. `part-final-3` failed on setup (-52.9 ps), hold (-5.0 ps),
 band, and `part-final-2` on setup (-35.4 ps), hold (-5.9 ps), 64 slew pins,
 39 router markers and three shorts.
 
+**hpe_top, run `top-final-7`: SIGNOFF OPEN.** The top was built
+from its floorplan on the views of `part-final-9` with the stage scripts
+of commit 23b7e25 (`runs/top-final-7.rst`): pin tracks 2 um clear of the
+partitions' side edges, the stream and AXI input registers 25 ps ahead of
+the mean arrival, and up to 16 launch registers of failing paths clocked
+earlier at the balance stage; detailed route on 12 threads in 38 minutes
+to no marker, extraction without the hold ECO (`TOP_ECO=0`), GDS merged
+with that of `part-final-9`. `signoff run signoff/hpe_top.toml --record
+-j 10` with every group read SIGNOFF FAIL, 22 checks passed (48 minutes):
+crossings, routing and LVS failed only on their pending rows, which named
+`top-final-6`'s misses. With those rows removed, `signoff run
+signoff/hpe_top.toml --record -j 9` read SIGNOFF OPEN, 25 checks passed
+(60 minutes beside flat timing and the scan check). The open classes, each in
+`signoff/pending`:
+
+| class | item | figure |
+|---|---|---|
+| timing | slack, setup func SS | -224.1 ps, 82 endpoints, TNS -3.21 ns: AXI write entries from `u_node_col1.head_q[1]` (worst into `u_axi_write.entry0_q[512]`) and `u_node_col2.head_q[0]`, through a chain of seven buffers and an OAI22x1 merge of 287.6 ps at 25.0 fF; met at TT (+62.9 ps) and FF (+112.5 ps) and in shift |
+| timing | slack, hold | -16.1 ps at FF in both modes (37 endpoints: a scan shift into `part_reset_n_q[5]` SI, `scan_in[57]`, 27 stream inputs by up to 4.7 ps), -1.9 ps at TT (1 endpoint); met at SS (+5.3 ps) |
+| timing | electrical | 247 pins over the 320 ps slew limit at SS (worst 624.5 ps; 103 driven by OAI22x1 merge gates), 74 at TT, 26 at FF; no capacitance pin |
+| timing | clocks | 399 of 1,694 port registers more than 50 ps from the mean arrival at SS (worst 95.4 ps, the AXI write entry groups of the outer columns), 115 at TT, 18 at FF; 23 clock pins over 60 ps of slew at TT (worst 93.7 ps) |
+| project | levels | the partition's own run is OPEN |
+
+Against `top-final-6`: setup at SS from -264.7 ps (162 endpoints) to
+-224.1 ps (82), the stream inputs no longer among them; setup at TT from
++4.0 to +62.9 ps; slew pins at SS from 287 to 247 and capacitance pins
+from 10 to 0; router markers from 4 to 0 and LVS clean; the scan chains
+no longer end on a synchroniser. Worse: hold at FF from -2.7 ps (1
+endpoint) to -16.1 ps (37), and port-register skew, which passed, now has
+399 registers over 50 ps at SS. Passing in the same run: lock, size,
+design, structure, equivalence, bench, coverage (99.3% of lines, 98.6% of
+branches), gate-level simulation, placement, parasitics, corners, power
+(234.2 mW at TT), RTL match, grid, macros, mutants, exceptions,
+constraints, SDC, IR drop (0.58% against 2.25%), DRC (448 of 2,236
+windows) and goals.
+
 **hpe_top, run `top-final-6`: SIGNOFF FAIL.** The top was built from its
 floorplan on the views of `part-final-8` with the stage scripts of commit
 3762be3 (`runs/top-final-6.rst`): the column clock trunk of cc65f43, pin
@@ -186,39 +220,41 @@ SDC, IR drop (0.55% against 2.25%) and goals.
 123.5 ps, 145 router markers, two LVS shorts and DRC at 19 places at the
 pins.
 
-![routed top (`top-final-6`), eight partitions around the spine](runs/hpe_top_final.png)
+![routed top (`top-final-7`), eight partitions around the spine](runs/hpe_top_final.png)
 
-On `part-final-9` with `top-final-6` the scan shift through all 64 chains
+On `part-final-9` with `top-final-7` the scan shift through all 64 chains
 of the top (69,760 flops with the partitions, `make check-scan-top`, 18
 minutes), the SLVT share and the channel widths pass. The
-withdrawn-memory check, the four-state run and the partition's floorplan
-and scan checks were last run on `part-final-7` with `top-final-5`, and
-passed.
+withdrawn-memory check passes on every netlist, DEF and GDS of the build
+(1,018 files). The four-state run and the partition's floorplan and scan
+checks were last run on `part-final-7` with `top-final-5`, and passed.
 
 **Flat timing** (`make check-flat` on the netlists and SPEF of
-`part-final-9` and `top-final-6`, 52 minutes beside the top's sign-off):
-it fails, on the top's own paths. Figures in ps, flat against the level
-alone:
+`part-final-9` and `top-final-7`, 47 minutes beside the top's sign-off):
+it fails, on the top's own paths and inside `u_part0` and `u_part4`.
+Figures in ps, flat against the level alone:
 
 | corner, mode | setup WNS | hold WNS | hold inside the partitions | clock skew over all 69,680 registers and 72 SRAMs |
 |---|---|---|---|---|
-| SS func | -242.3 flat, -264.7 top alone | -21.3 flat, +2.4 top alone | +30.0 against +14.6 alone | 129.6 (540.7 to 670.3) |
-| SS shift | +185.2 | -21.3 | +30.0 | 129.6 |
-| TT func | +14.0 flat, +4.0 top alone | -2.9 flat, +7.7 top alone | +17.2 against +11.4 alone | 115.0 |
-| TT shift | +238.9 | -2.9 | +17.2 | 115.0 |
-| FF func | +143.3 | -3.0 flat, -2.7 top alone | +5.9 against +7.3 alone | 110.7 |
-| FF shift | +268.8 | -3.0 | +5.9 | 110.7 |
+| SS func | -224.9 flat, -224.1 top alone | -33.5 flat, +5.3 top alone | +30.0 against +14.6 alone | 191.7 (546.1 to 737.8) |
+| SS shift | +213.8 | -33.5 | +30.0 | 191.7 |
+| TT func | +63.2 flat, +62.9 top alone | -28.0 flat, -1.9 top alone | +17.2 against +11.4 alone | 157.2 |
+| TT shift | +264.8 | -28.0 | +17.2 | 157.2 |
+| FF func | +121.1 flat, +112.5 top alone | -27.2 flat, -16.1 top alone | +10.5 against +7.3 alone | 140.7 |
+| FF shift | +292.6 | -27.2 | +10.5 | 140.7 |
 
-At SS in func, setup inside `u_part0` and `u_part4` is -58.3 and -78.3 ps
-flat, -43.4 ps in `u_part3` and -14.0 ps in the five others, against
--34.8 ps alone: the top drives some partition inputs later than their
-budget and others earlier. The worst path across a partition edge reads
--78.3 ps flat at SS. The worst hold flat at SS is a stream input
-(`s_axis_tdata[293]` into `u_stream_in.beat_data[293]`, -21.3 ps): the
-register at the mean clock arrival, from which the input budgets count,
-is 23.4 ps earlier flat (595.5 ps) than at the top alone (618.9 ps),
-since the mean then includes the partitions' registers. The clock skew
-over all registers fell from 198.3 ps (`top-final-5`) to 129.6 ps at SS.
+At SS in func, setup inside `u_part0` and `u_part4` (column 0) is -124.8
+and -97.2 ps flat, -54.5 ps in `u_part3` and -14.0 ps in the five others,
+against -34.8 ps alone (`top-final-6`: -58.3 and -78.3 ps): the worst path
+runs from `u_broadcast.bc_radix[19]` into `u_part0`'s intake rows, and the
+partitions of column 0 are clocked about 58 ps before the top's mean
+arrival. The worst hold flat is a stream input (`s_axis_tdata[450]` into
+`u_stream_in.beat_data[450]`, -33.5 ps at SS): the register at the mean
+clock arrival, from which the input budgets count, is 39.4 ps earlier flat
+(596.0 ps) than at the top alone (635.4 ps), since the mean then includes
+the partitions' registers, and the 25 ps lead of the input registers
+covers less than that. The clock skew over all registers rose from
+129.6 ps (`top-final-6`) to 191.7 ps at SS.
 The full table is in `build/flat/run/summary.txt`.
 
 ## Tools
@@ -291,46 +327,45 @@ stage's flush-issue flag (the flush completion also needs every partition's
 
 ## Open items
 
-- Top setup at SS (`top-final-6`, -264.7 ps): the hold repair at the
-  global route times the fast corner alone with scaled late delays, and
-  checks setup against the design's worst slack, which the scaled estimate
-  puts at -470.9 ps; it therefore took stream input paths with 315 ps to
-  spare down by 534 ps (two HB3 cells behind the port buffers, needed
-  because the input budget counts from a reference register whose clock
-  gets no common-path credit). Hold repair with both corners loaded and a
-  per-path setup margin has not been tried. The AXI write entries from
-  `u_node_col1.head_q[1]` (-147.3 ps) are the next class, as in
-  `top-final-5`.
-- Top hold: -2.7 ps at one scan input at FF (`top-final-6`), the hold ECO
-  on the routed top (`TOP_ECO=1`) was not run.
-- Top slew: 287 pins at SS, 83 at TT, 23 at FF, and 10 capacitance pins on
-  delay cells of the hold repair (`top-final-6`; 582 at SS in
-  `top-final-5`). The 25% slew margin at placement is in; nothing repairs
-  slew after the hold stage.
-- Top clock: the column trunk (commit cc65f43, `runs/top-clock-2.rst`) is
-  routed and signed off in `top-final-6`: port-register skew passes (580
-  registers over 50 ps in `top-final-5`); 8 clock pins are over 60 ps of
-  slew at TT (worst 101.6 ps at `part_reset_n_q[1]`). The column chains
-  sit 15 to 20 ps on either side of their partitions at the tree (early at
-  SS, late at FF), since no chain length meets both corners. The share of
+- Top setup at SS (`top-final-7`, -224.1 ps, 82 endpoints): the AXI
+  write entries from the line-return head pointers (`u_node_col1.head_q`,
+  `u_node_col2.head_q[0]`). Each select reaches about a thousand entry
+  muxes through a chain of seven buffers, and an OAI22x1 merge then drives
+  the entry's spine wire (287.6 ps with 25.0 fF at SS). Clocking the launch
+  register earlier (`runs/top-final-7.rst`) gained 25 ps at sign-off of the
+  101 ps planned on the global route. A buffer tree for the selects and
+  sized merge gates have not been tried. The stream inputs no longer fail
+  setup: their registers lead the mean by 25 ps, and the hold repair's
+  delay cells on them are small.
+- Top hold: -16.1 ps at FF (`top-final-7`, 37 endpoints: a scan shift into
+  `part_reset_n_q[5]` SI whose clock pin hangs on a long wire, `scan_in[57]`,
+  and 27 stream inputs by up to 4.7 ps); the hold ECO on the routed top
+  (`TOP_ECO=1`) was not run. The hold repair at the global route still
+  times the fast corner alone with scaled late delays; none of its 3,353
+  cells fails setup under that scaling.
+- Top slew: 247 pins at SS, 74 at TT, 26 at FF (`top-final-7`; 103 driven
+  by OAI22x1 merge gates); no capacitance pin. Nothing repairs slew on real
+  parasitics after the hold stage.
+- Top clock: port-register skew, which passed in `top-final-6`, fails in
+  `top-final-7`: 399 port registers more than 50 ps from the mean at SS,
+  the AXI write entry groups of the outer columns up to 95.4 ps after it.
+  The tree stage balances the groups on placement estimates and nothing
+  balances them on the routed clock nets. 23 clock pins are over 60 ps of
+  slew at TT (worst 93.7 ps at `u_node_col1.full_q[0]`). The share of
   common clock path on the worst paths is not measured.
-- Top pins: 4 router markers and two LVS shorts remain at the first pin of
-  each row (`s_axis_tdata[0]`, `m_axi_wdata[0]`), 0.144 um inside the west
-  edge of `u_part1` and `u_part5`, whose wires the router took down to M6
-  inside the partition to reach an M7 track in the channel. The floorplan
-  has not been changed for them.
-- Top scan: chain 63 ends on a synchroniser's first stage in
-  `top-final-6`; the scan stage's fix (95ff34d) was checked on the scan
-  stage alone and has not run in a full build.
 - Partition setup: -34.8 ps at the intake inputs (`bc_radix[17]` into
-  `u_intake.second_row[64]`) in `part-final-9`, -36.9 ps in `part-final-7`. Sign-off times the input
+  `u_intake.second_row[64]`) in `part-final-9`. Sign-off times the input
   budget from the reference register at the mean arrival, and on the
   failing path the derates on both whole clock paths cost 52.8 ps and the
-  intake rows' gated branch 14.4 ps (`runs/part-route-8.rst`). Clocking the
-  intake rows 60 ps late (`part-cts-8`) raised the input hold requirement by
-  about 80 ps at FF and was dropped. What is left is a shorter intake path
-  or a register stage on the broadcast inputs, an RTL change that needs its
-  own review and has not been started.
+  intake rows' gated branch 14.4 ps (`runs/part-route-8.rst`). Two
+  attempts missed: clocking the intake rows 60 ps late (`part-cts-8`)
+  raised the input hold requirement by about 80 ps at FF, and keeping the
+  rows beside the pins by a placement region (`part-groute-14` and `-15`,
+  `runs/part-intake-region.rst`) moved the long wire onto the lane-select
+  nets, so the pin-to-D delay did not fall. What is left is a planned
+  buffer tree for the lane selects, or a register stage on the broadcast
+  inputs, an RTL change that needs its own review and has not been
+  started.
 - Partition repeatability: two builds from empty folders here agree from
   synthesis to the global route (three cells mirrored differently at
   placement, reset by the tree stage), and both repeat `part-groute-12`
@@ -345,10 +380,9 @@ stage's flush-issue flag (the flush completion also needs every partition's
   the stage after it (`part-reroute-1`, 35 minutes). The two scan-enable
   pins at FF are on a net driven by a BUFx24; splitting its loads would
   take another ECO and has not been tried.
-- Partition views: `top-final-6` was built on the views of `part-final-8`
-  (each corner in a session of its own, the SPEF read before the SDC) and
-  signed off on those of `part-final-9`, which differs by one net routed
-  again at a port. `make` writes the views again whenever the partition's
+- Partition views: `top-final-7` was built and signed off on the views of
+  `part-final-9` (each corner in a session of its own, the SPEF read
+  before the SDC). `make` writes the views again whenever the partition's
   final database changes, and every top stage then runs again from the
   floorplan.
 - Partition stamps carry `NUM_CORES`, so a make call with another value
@@ -372,12 +406,15 @@ stage's flush-issue flag (the flush completion also needs every partition's
   than one working session. In `top-final-6` the top's stages took about
   2 h 15 min from the floorplan (place about 8 minutes, balance 19, global
   route 33, hold repair at the global route 24, detailed route 39 on 12
-  threads), and its sign-off 45 minutes at `-j 12`.
-- Flat timing on `part-final-9` and `top-final-6` fails on the top's own
+  threads), and its sign-off 45 minutes at `-j 12`. In `top-final-7`
+  the stages took 1 h 56 min from the floorplan to the final database
+  (placement 52 s, balance 18 minutes, global route 29, hold repair at the
+  global route 21, detailed route 38 on 12 threads).
+- Flat timing on `part-final-9` and `top-final-7` fails on the top's own
   setup and hold; inside the partitions, `u_part0` and `u_part4` read
-  setup -58.3 and -78.3 ps flat against -34.8 ps alone, since the top
-  drives some of their inputs later than the budget, and the stream inputs
-  read hold -21.3 ps at SS flat, since the budgets' reference register
-  moves with the mean arrival.
+  setup -124.8 and -97.2 ps flat against -34.8 ps alone, since column 0's
+  partitions are clocked before the top's mean and the broadcast reaches
+  them late, and the stream inputs read hold -33.5 ps at SS flat, since
+  the budgets' reference register moves with the mean arrival.
 - Coverage of the top bench was last measured in CI at 99.3% of lines and
   98.6% of branches; the partition's run measured 100% of both.
