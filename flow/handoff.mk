@@ -10,7 +10,7 @@ HANDOFF_RUN_PART ?=
 HANDOFF_RUN_TOP ?=
 
 HANDOFF_PART_FINALS = build/hpe_part/final.odb build/hpe_part/final.gds build/hpe_part/final.v build/hpe_part/final.spef
-HANDOFF_TOP_FINALS = build/hpe_top/final.odb build/hpe_top/final.gds build/hpe_top/final.v build/hpe_top/route.spef
+HANDOFF_TOP_FINALS = build/hpe_top/final.odb build/hpe_top/final.gds build/hpe_top/final.v build/hpe_top/eco.spef
 HANDOFF_MEMORY_LIBS = $(call memory_libs,$(HPE_PART_MEMORIES))
 HANDOFF_MEMORY_LEFS = $(call memory_lefs,$(HPE_PART_MEMORIES))
 
@@ -62,7 +62,7 @@ $(HANDOFF)/hpe_part_$(1).lib: $(HANDOFF)/inputs.stamp scripts/handoff_liberty.tc
 $(HANDOFF)/hpe_top_$(1).lib: $(HANDOFF)/inputs.stamp $(HANDOFF)/hpe_part_$(1).lib scripts/handoff_liberty.tcl constraints/hpe_top.sdc
 	$$(call handoff_session,handoff_liberty.tcl,hpe_top_$(1),HANDOFF_DESIGN=hpe_top HANDOFF_CORNER=$(1) \
 	  HANDOFF_LIBS="$$(call handoff_cell_libs,$(1)) $(HANDOFF)/hpe_part_$(1).lib" HANDOFF_DB=build/hpe_top/final.odb \
-	  HANDOFF_SPEF=build/hpe_top/route.spef HANDOFF_SDC=constraints/hpe_top.sdc SIGNOFF_MODE=func \
+	  HANDOFF_SPEF=build/hpe_top/eco.spef HANDOFF_SDC=constraints/hpe_top.sdc SIGNOFF_MODE=func \
 	  HANDOFF_OUT=$(HANDOFF)/work/hpe_top_$(1).lib,hpe_top_$(1).lib)
 	mv $(HANDOFF)/work/hpe_top_$(1).lib $$@
 endef
@@ -82,7 +82,7 @@ $(HANDOFF)/hpe_part_$(1).sdc: $(HANDOFF)/inputs.stamp scripts/handoff_sdc.tcl co
 $(HANDOFF)/hpe_top_$(1).sdc: $(HANDOFF)/inputs.stamp $(HANDOFF)/hpe_part_SS.lib scripts/handoff_sdc.tcl constraints/hpe_top.sdc
 	$$(call handoff_session,handoff_sdc.tcl,hpe_top_$(1),HANDOFF_DESIGN=hpe_top \
 	  HANDOFF_LIBS="$$(call handoff_cell_libs,SS) $(HANDOFF)/hpe_part_SS.lib" HANDOFF_DB=build/hpe_top/final.odb \
-	  HANDOFF_SPEF=build/hpe_top/route.spef HANDOFF_SDC=constraints/hpe_top.sdc SIGNOFF_MODE=$(1) \
+	  HANDOFF_SPEF=build/hpe_top/eco.spef HANDOFF_SDC=constraints/hpe_top.sdc SIGNOFF_MODE=$(1) \
 	  HANDOFF_OUT=$(HANDOFF)/work/hpe_top_$(1).sdc,hpe_top_$(1).sdc)
 	mv $(HANDOFF)/work/hpe_top_$(1).sdc $$@
 endef
@@ -121,7 +121,7 @@ $(eval $(call handoff_copy,hpe_part.v,build/hpe_part/final.v))
 $(eval $(call handoff_copy,hpe_part.spef,build/hpe_part/final.spef))
 $(eval $(call handoff_copy,hpe_top.gds,build/hpe_top/final.gds))
 $(eval $(call handoff_copy,hpe_top.v,build/hpe_top/final.v))
-$(eval $(call handoff_copy,hpe_top.spef,build/hpe_top/route.spef))
+$(eval $(call handoff_copy,hpe_top.spef,build/hpe_top/eco.spef))
 
 # MANIFEST
 # Rewritten on every call, since the run names come from the command line.

@@ -141,6 +141,8 @@ top-groute-19  348c30c hpe_top   global route  -93.4   -437     -57.3  19       
 top-ghold-9    348c30c hpe_top   global route  -31.7   -590     +9.6   23         --    85% of die      top-final-7.rst
 top-route-10   348c30c hpe_top   detail route  --      --       --     --         0     85% of die      top-final-7.rst
 top-final-7    348c30c hpe_top   sign-off      -224.1  -3,206   -16.1  --         0     85% of die      top-final-7.rst
+top-eco-2      348c30c hpe_top   ECO, trial    -91.1   -628     --     0          1117  85% of die      top-eco-2.rst
+top-eco-3      348c30c hpe_top   ECO, stopped  --      --       --     0          1405  85% of die      top-eco-2.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 429.3 um
@@ -267,3 +269,8 @@ stage and stopped in its repair with EST-0104; its figures are those before
 the launch, and the balance stage before it (whose log was overwritten) was
 run again with the launch as ``top-balance-14``. The setup of
 ``top-ghold-9`` is the stage's report at SS on placement estimates.
+``top-eco-2`` and ``top-eco-3`` are tries of the ECO stage on the routed
+database of ``top-final-7``, in a scratch folder at 6 threads and in the
+build at 8; their setup is that of the slow corner on their own extraction
+(``top-eco-2``) and their DRC the count that their detailed route left. Not
+taken into the flow.

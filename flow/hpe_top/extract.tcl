@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
-open_stage route 1
+set stage [expr {[info exists ::env(EXTRACT_STAGE)] ? $::env(EXTRACT_STAGE) : "route"}]
+open_stage $stage 1
 
 # EXTRACTION
 # Extraction drops the router's patches from the database in memory, so it
@@ -7,4 +8,4 @@ open_stage route 1
 # set of RC rules, which serves every corner.
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route.spef
+write_spef $build/$stage.spef

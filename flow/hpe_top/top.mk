@@ -128,29 +128,44 @@ $(eval $(call top_stage,ghold,$(TOP_BUILD)/groute.odb $(TOP_FLOW)/routing.tcl fl
 $(eval $(call top_stage,route,$(TOP_BUILD)/ghold.odb $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/pin_tracks.tcl,slow))
 
 # ECO
-# Hold is repaired on the routed top in a session of the fast corner alone,
-# with extracted parasitics and the views of the partition's final database
-# (ECO_VIEWS, the same as PART_VIEWS unless named). Extraction runs in a
-# session of its own, since it drops the router's patches.
+# Two rounds on the routed top (eco.tcl), each in a session of one corner,
+# on the extracted wires and the views of the partition's final database
+# (ECO_VIEWS, the same as PART_VIEWS unless named): port registers on the
+# routed clock, slew and setup at the slow corner (route to eco1), then hold
+# at the fast corner (eco1 to eco).
+# Extraction runs in a session of its own, since it drops the router's
+# patches. TOP_ECO=0 saves the routed top through both rounds unchanged.
 ECO_VIEWS ?= $(PART_VIEWS)
 TOP_ECO ?= 0
 
-$(TOP_BUILD)/extract.stamp: $(TOP_BUILD)/route.odb $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/common.tcl FORCE
-	$(call write_stamp,extract)
+# $(1) stage to extract
+define top_extract
+$(TOP_BUILD)/extract_$(1).stamp: $(TOP_BUILD)/$(1).odb $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/common.tcl FORCE
+	$$(call write_stamp,extract $(1))
 
-$(TOP_BUILD)/route.spef: $(TOP_BUILD)/extract.stamp
-	$(TOP_ENV) TOP_CORNERS=slow openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/extract.tcl \
-	  > $(TOP_BUILD)/logs/extract.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/extract.log; exit 1; }
+$(TOP_BUILD)/$(1).spef: $(TOP_BUILD)/extract_$(1).stamp
+	$$(TOP_ENV) EXTRACT_STAGE=$(1) TOP_CORNERS=slow openroad -no_init -threads $$(TOP_THREADS) -exit $(TOP_FLOW)/extract.tcl \
+	  > $(TOP_BUILD)/logs/extract_$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/extract_$(1).log; exit 1; }
+endef
 
-$(TOP_BUILD)/eco.stamp: $(TOP_FLOW)/eco.tcl flow/eco_nets.tcl $(TOP_FLOW)/common.tcl $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/pin_tracks.tcl constraints/hpe_top.sdc \
-  $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(ECO_VIEWS)/hpe_part_fast.lib FORCE
-	$(call write_stamp,eco fast $(TOP_ECO))
+# $(1) round, $(2) stage it starts from, $(3) stage it writes, $(4) corner
+define top_eco
+$(TOP_BUILD)/$(3).stamp: $(TOP_FLOW)/eco.tcl flow/eco_nets.tcl $(TOP_FLOW)/common.tcl $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/pin_tracks.tcl \
+  $(TOP_FLOW)/setup_nets.tcl constraints/hpe_top.sdc $(TOP_BUILD)/$(2).odb $(TOP_BUILD)/$(2).spef $(ECO_VIEWS)/hpe_part_$(4).lib FORCE
+	$$(call write_stamp,eco $(1) $(4) $$(TOP_ECO))
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
-	@echo "hpe_top: eco"
-	@start=$$(date +%s); $(TOP_ENV) PART_VIEWS=$(ECO_VIEWS) TOP_ECO=$(TOP_ECO) TOP_CORNERS=fast openroad -no_init -threads $(TOP_THREADS) \
-	  -exit $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/eco.log; exit 1; }; \
-	  echo "hpe_top: eco took $$(( $$(date +%s) - start )) s"
+$(TOP_BUILD)/$(3).odb: $(TOP_BUILD)/$(3).stamp
+	@echo "hpe_top: eco, $(1) round"
+	@start=$$$$(date +%s); $$(TOP_ENV) PART_VIEWS=$$(ECO_VIEWS) TOP_ECO=$$(TOP_ECO) ECO_ROUND=$(1) TOP_CORNERS=$(4) openroad -no_init \
+	  -threads $$(TOP_THREADS) -exit $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/$(3).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(3).log; exit 1; }; \
+	  echo "hpe_top: eco, $(1) round took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call top_extract,route))
+$(eval $(call top_eco,setup,route,eco1,slow))
+$(eval $(call top_extract,eco1))
+$(eval $(call top_eco,hold,eco1,eco,fast))
+$(eval $(call top_extract,eco))
 
 $(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb))
 
