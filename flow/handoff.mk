@@ -108,8 +108,8 @@ $(eval $(call handoff_abstract,hpe_part,))
 $(eval $(call handoff_abstract,hpe_top,M8 M9))
 
 # COPIES OF THE FINAL FILES
-# The top's SPEF is that of its routed database, which the ECO stage saved
-# unchanged (TOP_ECO=0) as the final one.
+# The top's SPEF is the extraction of the ECO stage's database, which the
+# final stage saves as it is (with TOP_ECO=0 it is the routed top).
 define handoff_copy
 $(HANDOFF)/$(1): $(HANDOFF)/inputs.stamp
 	cp $(2) $$@.partial

@@ -17,7 +17,7 @@ SOURCES = {
     "hpe_part": {"odb": "build/hpe_part/final.odb", "gds": "build/hpe_part/final.gds",
                  "v": "build/hpe_part/final.v", "spef": "build/hpe_part/final.spef"},
     "hpe_top": {"odb": "build/hpe_top/final.odb", "gds": "build/hpe_top/final.gds",
-                "v": "build/hpe_top/final.v", "spef": "build/hpe_top/route.spef"},
+                "v": "build/hpe_top/final.v", "spef": "build/hpe_top/eco.spef"},
 }
 
 

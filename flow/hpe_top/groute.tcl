@@ -28,6 +28,10 @@ global_route -start_incremental -allow_congestion
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+# Weak drivers of long wires (weak_drivers.tcl) get their buffers before the
+# timing repair, which then sizes and moves them with the rest.
+source [file join [file dirname [info script]] weak_drivers.tcl]
+buffer_long_nets 60.0 BUFx6f_ASAP7_75t_L
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
 place_port_buffers

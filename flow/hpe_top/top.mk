@@ -123,7 +123,7 @@ $(eval $(call top_stage,place,$(TOP_BUILD)/scan.odb))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb))
 $(eval $(call top_stage,hold,$(TOP_BUILD)/cts.odb,fast))
 $(eval $(call top_stage,balance,$(TOP_BUILD)/hold.odb $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/early_launch.tcl))
-$(eval $(call top_stage,groute,$(TOP_BUILD)/balance.odb $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/setup_nets.tcl))
+$(eval $(call top_stage,groute,$(TOP_BUILD)/balance.odb $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/setup_nets.tcl $(TOP_FLOW)/weak_drivers.tcl))
 $(eval $(call top_stage,ghold,$(TOP_BUILD)/groute.odb $(TOP_FLOW)/routing.tcl flow/eco_nets.tcl,fast))
 $(eval $(call top_stage,route,$(TOP_BUILD)/ghold.odb $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/pin_tracks.tcl,slow))
 
