@@ -18,10 +18,10 @@ when they are.
 
 The latest runs of both levels are ``part-final-9`` (the partition's open net
 after the ECO routed again, SIGNOFF OPEN on setup and slew) and
-``top-final-7`` (open on setup, hold, slew, port-register skew and clock
-slew; routing, LVS, DRC and crossings pass), whose sign-off figures are in
-the README. ``make handoff`` has not been run on them, so the views and
-every figure in this note are still those of ``part-final-7`` and
+``top-final-8`` (open on setup, hold, slew, port-register skew and clock
+slew; routing, LVS, DRC, IR drop and crossings pass), whose sign-off figures
+are in the README. ``make handoff`` has not been run on them, so the views
+and every figure in this note are still those of ``part-final-7`` and
 ``top-final-5``.
 
 Runs of record

@@ -143,6 +143,10 @@ top-route-10   348c30c hpe_top   detail route  --      --       --     --       
 top-final-7    348c30c hpe_top   sign-off      -224.1  -3,206   -16.1  --         0     85% of die      top-final-7.rst
 top-eco-2      348c30c hpe_top   ECO, trial    -91.1   -628     --     0          1117  85% of die      top-eco-2.rst
 top-eco-3      348c30c hpe_top   ECO, stopped  --      --       --     0          1405  85% of die      top-eco-2.rst
+top-groute-20  348c30c hpe_top   global route  -49.9   -320     -57.3  19         --    85% of die      top-final-8.rst
+top-ghold-10   348c30c hpe_top   global route  --      --       +9.9   17         --    85% of die      top-final-8.rst
+top-route-11   348c30c hpe_top   detail route  --      --       --     --         0     85% of die      top-final-8.rst
+top-final-8    348c30c hpe_top   sign-off      -247.2  -3,525   -1.8   --         0     85% of die      top-final-8.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 429.3 um
@@ -274,3 +278,8 @@ database of ``top-final-7``, in a scratch folder at 6 threads and in the
 build at 8; their setup is that of the slow corner on their own extraction
 (``top-eco-2``) and their DRC the count that their detailed route left. Not
 taken into the flow.
+The ``top-groute-20`` to ``top-final-8`` rows are the top built again from
+its global route stage on the stages of ``top-final-7`` up to the balance,
+with the stage scripts of commit e819db2 (weak drivers of long wires
+buffered at the global route) and 14 threads; ``top-groute-20`` gives the
+figures after the stage's repair.

@@ -220,6 +220,10 @@ proc routed_clock_edits {window apply} {
 # moved). The hold round therefore takes the wires off every signal net at
 # a marker of the round before and routes them again with its own changes,
 # as the partition's ECO does.
+# A round's own report is removed first, so that the next round never reads
+# one left by an earlier run (the hold round of top-final-8, with TOP_ECO=0,
+# counted 715 nets from the report of an ECO try before it).
+file delete $build/reports/${to}_drc.rpt
 set marker_nets {}
 set marker_file $build/reports/${from}_drc.rpt
 if {$round eq "hold" && [file exists $marker_file]} {

@@ -18,13 +18,16 @@ every open or failing item in `signoff/pending` and under "Sign-off results"
 below. The partition's latest run (`part-final-9`, the ECO in two rounds
 and the open net it left routed again) is SIGNOFF OPEN: it meets hold at
 every corner, has 2 slew pins at FF (0.8 ps over) and misses setup by
-34.8 ps (49 endpoints at the intake inputs). The top of record
-(`top-final-7`, built and signed off on the views of `part-final-9`) is
-SIGNOFF OPEN: setup -224.1 ps at SS (82 endpoints, met at TT and
-FF), hold -16.1 ps at FF (37 endpoints), 247 slew pins at SS, 399 port
-registers more than 50 ps from the mean arrival and 23 clock pins over the
-clock slew limit. Routing (no router marker), LVS, DRC and clock-domain
-crossings now pass. What is open is listed under "Open items".
+34.8 ps (49 endpoints at the intake inputs). The top's latest run
+(`top-final-8`, the global route stage with weak drivers of long wires
+buffered, on the views of `part-final-9`) is SIGNOFF OPEN: setup -247.2 ps
+at SS (97 endpoints, met at TT and FF), hold -1.8 ps at FF (1 endpoint),
+181 slew pins at SS and 364 port registers more than 50 ps from the
+mean arrival. Routing (no router
+marker), LVS, DRC, IR drop and clock-domain crossings pass. Its setup at
+SS is 23.1 ps worse than that of `top-final-7` (-224.1 ps), its hold
+(-16.1 ps, 37 endpoints) and slew (247 pins) better. What is open is
+listed under "Open items".
 
 ## RTL freeze
 
@@ -48,11 +51,11 @@ from a report, a review or a failing test, named in the commit.
 | latency, last row in to line out | at most 16 cycles | 14 | bench `latency`, 53e1fa6 |
 | partition utilization | 56% | 53.6% placed, 56.6% at global route and at sign-off (56.64% by `make check-floorplan-part`) | part-place-6, part-groute-12, part-final-7 |
 | partition aspect ratio | at most 1.5:1 | 1.48 (122.4 x 181.2 um core) | part-place-3 |
-| top channels between partitions | at most 10 um | 7.236 um (`make check-channels`) | top-place-3, top-final-7 |
-| setup at 1.0 GHz, slow corner | slack >= 0 | partition -34.8 ps at sign-off (49 endpoints, TNS -0.512 ns); top -224.1 ps at sign-off (82 endpoints, TNS -3.21 ns; met at TT, +62.9 ps) | part-final-9 (614b9b3), top-final-7 (23b7e25) |
-| hold, every corner | slack >= 0 | partition met (+7.3 ps at FF, worst corner); top -16.1 ps at FF (37 endpoints), -1.9 ps at TT (1 endpoint), +5.3 ps at SS | part-final-9 (614b9b3), top-final-7 (23b7e25) |
-| SLVT share | at most 32% of cells | 4.43% partition, 1.07% top, 4.00% overall (`make check-slvt` on the final databases) | part-final-9, top-final-7 |
-| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.58%; top 0.58% (sign-off, over the block pins) | part-final-9, top-final-7 |
+| top channels between partitions | at most 10 um | 7.236 um (`make check-channels`) | top-place-3, top-final-8 |
+| setup at 1.0 GHz, slow corner | slack >= 0 | partition -34.8 ps at sign-off (49 endpoints, TNS -0.512 ns); top -247.2 ps at sign-off (97 endpoints, TNS -3.53 ns; met at TT, +50.0 ps), best so far -224.1 ps (82 endpoints) | part-final-9 (614b9b3), top-final-8 (e819db2), top-final-7 (23b7e25) |
+| hold, every corner | slack >= 0 | partition met (+7.3 ps at FF, worst corner); top -1.8 ps at FF (1 endpoint), +11.3 ps at TT, +16.6 ps at SS | part-final-9 (614b9b3), top-final-8 (e819db2) |
+| SLVT share | at most 32% of cells | 4.43% partition, 1.07% top, 4.00% overall (`make check-slvt` on the final databases) | part-final-9, top-final-8 |
+| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.58%; top 0.57% (sign-off, over the block pins) | part-final-9, top-final-8 |
 | no `fakeram_256x128` | none in any netlist, DEF or GDS | none (`make check-withdrawn`) | CI |
 | cells | about 20,000 a partition, 16,000 top | 35,815 a partition, 35,401 top at synthesis and placement | part-place-3, top-place-3 |
 
@@ -66,7 +69,7 @@ cycle.
 ## Sign-off results
 
 Each run below is `signoff run` on the final databases in `func` and
-`shift`; the runs of record (`part-final-9`, `top-final-7`) ran every group
+`shift`; the latest runs (`part-final-9`, `top-final-8`) ran every group
 with `--record`, and every failing item is in `signoff/pending` with its
 figure.
 
@@ -139,6 +142,44 @@ capacitance pin. `part-final-3` failed on setup (-52.9 ps), hold (-5.0 ps),
 67 slew pins, 244 router markers, 23 shorts and eight DRC misses in its pin
 band, and `part-final-2` on setup (-35.4 ps), hold (-5.9 ps), 64 slew pins,
 39 router markers and three shorts.
+
+**hpe_top, run `top-final-8`: SIGNOFF OPEN.** The stages of `top-final-7`
+up to the balance, then the global route stage of commit e819db2, which
+buffers every logic gate or flop whose net spans more than 60 um before its
+timing repair (218 nets), the hold repair at the global route and the
+detailed route (31 minutes on 14 threads, no marker), on the views and GDS
+of `part-final-9` (`runs/top-final-8.rst`). `signoff run
+signoff/hpe_top.toml --record -j 12`, every group, read SIGNOFF OPEN, 25
+checks passed (45 minutes). The open classes, each in `signoff/pending`:
+
+| class | item | figure |
+|---|---|---|
+| timing | slack, setup func SS | -247.2 ps, 97 endpoints, TNS -3.53 ns: AXI write entries, worst `u_axi_write.source_q[0]` into `u_axi_write.entry0_q[119]` through a BUFx2 driving 43.6 fF and an HB3 cell of the global route's hold repair driving 19.9 fF (257.6 ps); output `scan_out[21]` -8.8 ps (2 endpoints); met at TT (+50.0 ps), FF (+101.9 ps) and in shift |
+| timing | slack, hold | -1.8 ps at FF in both modes (1 endpoint, `u_broadcast.bc_row[446]` SI); met at TT (+11.3 ps) and SS (+16.6 ps) |
+| timing | electrical | 181 pins over the 320 ps slew limit at SS (worst 565.5 ps), 57 at TT, 38 at FF; no capacitance pin |
+| timing | clocks | 364 of 1,694 port registers more than 50 ps from the mean arrival at SS (worst 91.3 ps, `u_axi_write.entry0_q[199]`), 194 at TT, 62 at FF; 31 clock pins over 60 ps of slew at TT (worst 86.3 ps) |
+| project | levels | the partition's own run is OPEN |
+
+Against `top-final-7`: hold at FF from -16.1 ps (37 endpoints) to -1.8 ps
+(1), slew pins at SS from 247 to 181, port registers over the window at SS
+from 399 to 364; worse: setup at SS from -224.1 ps (82 endpoints) to
+-247.2 ps (97), setup at TT from +62.9 to +50.0 ps, and 31 clock pins over
+the slew limit against 23. Passing in the same run: lock, size, design,
+structure, equivalence, bench, coverage (99.3% of lines, 98.6% of
+branches), gate-level simulation, crossings, placement, parasitics,
+corners, power (234.2 mW at TT), RTL match, LVS, grid, macros, routing,
+mutants, exceptions, constraints, SDC, IR drop (0.57% VDD, 0.55% VSS
+against 2.25%), DRC and goals. `make check-scan-top` (64 chains, 69,760
+flops), `check-slvt` (1.07% top, 4.00% overall), `check-channels` and
+`check-withdrawn` pass on it.
+
+The ECO on the routed top (`runs/top-eco-2.rst`, `top-eco-2` and
+`top-eco-3`) read the routed top's own extraction at SS, which gives the
+same wires as sign-off's, buffered the slew drivers, repaired setup and
+moved the late port-register groups up their clock chains: setup at SS
+went from -224.1 to -91.1 ps and slew pins from 247 to 52 on its
+extraction, but its detailed route left 1,117 and 1,405 violations in the
+spine's centre, so the stage is off (`TOP_ECO=0`).
 
 **hpe_top, run `top-final-7`: SIGNOFF OPEN.** The top was built
 from its floorplan on the views of `part-final-9` with the stage scripts
@@ -276,7 +317,7 @@ runs again when the content of its inputs changes.
 | `make cts-part`, `groute-part`, `route-part` | the partition's clock tree, global route and detailed route |
 | `make eco-part`, `final-part` | extraction and two ECO rounds, each on the extraction of its input, with repair, sizing of slew drivers on the SPEF and rerouting of the changed nets (`PART_ECO=0` only takes the supply shapes at router markers out), final database, SPEF, GDS and picture |
 | `make views-part` | the partition's LEF abstract, Liberty (slow, typical, fast, one corner per run) and netlist for the top |
-| `make place-top`, `cts-top`, `route-top`, `final-top` | `hpe_top` through placement, the column clock trunk and hold, column balance on the global route, global route with repair, hold repair at global route on the fast corner, detailed route, extraction, hold ECO (`TOP_ECO=0`, the default, keeps the route), final database and GDS |
+| `make place-top`, `cts-top`, `route-top`, `final-top` | `hpe_top` through placement, the column clock trunk and hold, column balance on the global route, global route with repair (weak drivers of nets over 60 um buffered first), hold repair at global route on the fast corner, detailed route, extraction, the ECO on the routed top in two rounds (port registers on the routed clock, slew and setup at SS, then hold at FF; `TOP_ECO=0`, the default, keeps the route, since its detailed route did not converge in `top-eco-2`), final database and GDS |
 | `build/hpe_top/reports/STAGE_CORNER_skew.rpt` | the clock skew of every register pair across a partition pin at one corner (`flow/hpe_top/skew.tcl`, placement estimates) |
 | `make check-floorplan-part` | the partition against the floorplan and scan targets (utilization window 52 to 60%, aspect at most 1.5) |
 | `make check-floorplan-top` | the top's floorplan and power grid (`build/hpe_top/pdn.odb`, on the partition's current views) against the specification: partition positions and orientations, 7.236 um channels, the 2 um keep-out, the edge and layer of every port group, the layers the partition blocks and those the top routes on |
@@ -327,32 +368,32 @@ stage's flush-issue flag (the flush completion also needs every partition's
 
 ## Open items
 
-- Top setup at SS (`top-final-7`, -224.1 ps, 82 endpoints): the AXI
-  write entries from the line-return head pointers (`u_node_col1.head_q`,
-  `u_node_col2.head_q[0]`). Each select reaches about a thousand entry
-  muxes through a chain of seven buffers, and an OAI22x1 merge then drives
-  the entry's spine wire (287.6 ps with 25.0 fF at SS). Clocking the launch
-  register earlier (`runs/top-final-7.rst`) gained 25 ps at sign-off of the
-  101 ps planned on the global route. A buffer tree for the selects and
-  sized merge gates have not been tried. The stream inputs no longer fail
-  setup: their registers lead the mean by 25 ps, and the hold repair's
-  delay cells on them are small.
-- Top hold: -16.1 ps at FF (`top-final-7`, 37 endpoints: a scan shift into
-  `part_reset_n_q[5]` SI whose clock pin hangs on a long wire, `scan_in[57]`,
-  and 27 stream inputs by up to 4.7 ps); the hold ECO on the routed top
-  (`TOP_ECO=1`) was not run. The hold repair at the global route still
-  times the fast corner alone with scaled late delays; none of its 3,353
-  cells fails setup under that scaling.
-- Top slew: 247 pins at SS, 74 at TT, 26 at FF (`top-final-7`; 103 driven
-  by OAI22x1 merge gates); no capacitance pin. Nothing repairs slew on real
-  parasitics after the hold stage.
-- Top clock: port-register skew, which passed in `top-final-6`, fails in
-  `top-final-7`: 399 port registers more than 50 ps from the mean at SS,
-  the AXI write entry groups of the outer columns up to 95.4 ps after it.
-  The tree stage balances the groups on placement estimates and nothing
-  balances them on the routed clock nets. 23 clock pins are over 60 ps of
-  slew at TT (worst 93.7 ps at `u_node_col1.full_q[0]`). The share of
-  common clock path on the worst paths is not measured.
+- Top setup at SS: -247.2 ps in `top-final-8` (97 endpoints), -224.1 ps
+  in `top-final-7` (82), the best so far; met at TT and FF. The failing
+  paths are AXI write entries, whose routed wires in the spine's centre are
+  far heavier than the global route's estimate: the global route stage
+  reads -49.9 ps after its repair, the routed top -247.2 ps, and the hold
+  repair at the global route put a delay cell on the worst path because it
+  was not near failing on the estimates. Three attempts have missed, each
+  recorded: launch registers clocked earlier (`top-final-7`), an ECO on the
+  routed top's extraction (`top-eco-2`: -91.1 ps, but 1,117 router
+  violations it could not clear) and the weak drivers of long wires
+  buffered at the global route (`top-final-8`). Not tried: less cell
+  density or a routing guide in the spine's centre, so that the routed
+  wires follow the estimate.
+- Top hold: -1.8 ps at FF (`top-final-8`, 1 endpoint, a scan input); the
+  hold repair at the global route times the fast corner alone with scaled
+  late delays.
+- Top slew: 181 pins at SS, 57 at TT, 38 at FF (`top-final-8`); no
+  capacitance pin. Three attempts recorded (a slew margin at placement,
+  drivers buffered on the routed top, weak drivers buffered at the global
+  route).
+- Top clock: 364 port registers more than 50 ps from the mean at SS
+  (`top-final-8`; 399 in `top-final-7`, none in `top-final-6`); the tree
+  stage balances the groups on placement estimates, and the moves on the
+  routed clock (`top-eco-3`) could not be routed. 31 clock pins over 60 ps
+  of slew at TT. The share of common clock path on the worst paths is not
+  measured.
 - Partition setup: -34.8 ps at the intake inputs (`bc_radix[17]` into
   `u_intake.second_row[64]`) in `part-final-9`. Sign-off times the input
   budget from the reference register at the mean arrival, and on the
@@ -409,7 +450,10 @@ stage's flush-issue flag (the flush completion also needs every partition's
   threads), and its sign-off 45 minutes at `-j 12`. In `top-final-7`
   the stages took 1 h 56 min from the floorplan to the final database
   (placement 52 s, balance 18 minutes, global route 29, hold repair at the
-  global route 21, detailed route 38 on 12 threads).
+  global route 21, detailed route 38 on 12 threads). In `top-final-8` the
+  global route stage took 43 minutes with the weak-driver buffers, the
+  hold repair at the global route 22 and the detailed route 31 on 14
+  threads, and its sign-off 45 minutes at `-j 12`.
 - Flat timing on `part-final-9` and `top-final-7` fails on the top's own
   setup and hold; inside the partitions, `u_part0` and `u_part4` read
   setup -124.8 and -97.2 ps flat against -34.8 ps alone, since column 0's
