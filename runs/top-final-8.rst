@@ -87,3 +87,14 @@ router markers, LVS               0, clean                    0, clean
 - The weak-driver buffers took the slew pins at SS from 247 to 181; hold
   at FF moved from -16.1 ps (37 endpoints) to -1.8 ps (1, a scan input,
   ``u_broadcast.bc_row[446]`` SI).
+
+Flat timing
+-----------
+
+``make check-flat`` on ``part-final-9`` and ``top-final-8`` (FAIL): setup
+at SS -248.0 ps in the top; ``u_part0`` and ``u_part4`` -81.2 and
+-72.1 ps flat (``top-final-7``: -124.8 and -97.2 ps), worst
+``u_broadcast.bc_radix[19]`` into ``u_part0``'s intake rows, the other six
+partitions -14.0 ps (-34.8 ps alone); hold in the top -16.8 ps at SS, -8.4
+at TT and -6.6 at FF (``top-final-7``: -33.5, -28.0, -27.2), met inside
+every partition; clock skew over all registers 161.7 ps at SS (191.7 ps).

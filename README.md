@@ -454,11 +454,15 @@ stage's flush-issue flag (the flush completion also needs every partition's
   global route stage took 43 minutes with the weak-driver buffers, the
   hold repair at the global route 22 and the detailed route 31 on 14
   threads, and its sign-off 45 minutes at `-j 12`.
-- Flat timing on `part-final-9` and `top-final-7` fails on the top's own
-  setup and hold; inside the partitions, `u_part0` and `u_part4` read
-  setup -124.8 and -97.2 ps flat against -34.8 ps alone, since column 0's
-  partitions are clocked before the top's mean and the broadcast reaches
-  them late, and the stream inputs read hold -33.5 ps at SS flat, since
-  the budgets' reference register moves with the mean arrival.
+- Flat timing on `part-final-9` and `top-final-8` (`make check-flat`)
+  fails on the top's own setup at SS (-248.0 ps) and on hold in the top
+  at every corner (-16.8 ps at SS, -8.4 at TT, -6.6 at FF; the budgets'
+  reference register is 33 ps earlier flat than in the top alone, 599.3
+  against 632.3 ps at SS). Inside the partitions, `u_part0` and `u_part4`
+  read setup -81.2 and -72.1 ps flat (-124.8 and -97.2 ps on
+  `top-final-7`), worst `u_broadcast.bc_radix[19]` into `u_part0`'s
+  intake rows, and the other six -14.0 ps, against -34.8 ps alone; hold
+  inside every partition is met flat. Clock skew over all registers is
+  161.7 ps at SS (191.7 ps before).
 - Coverage of the top bench was last measured in CI at 99.3% of lines and
   98.6% of branches; the partition's run measured 100% of both.
