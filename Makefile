@@ -87,9 +87,10 @@ place-part: $(PART)/place.odb $(PART)/place.png
 
 # PART_INTAKE_TREE=1 holds the intake registers beside the broadcast pins and gives
 # each lane select a buffer per segment of the pin band (part-place-9). With 2 the
-# port buffers of the broadcast data inputs are also delay cells (part-place-10).
-# Both are trials and stay off in the flow of record.
-PART_INTAKE_TREE ?= 0
+# port buffers of the broadcast data inputs are also delay cells (part-place-10), and
+# the intake meets setup at the global route (part-groute-17: +39.5 ps against -25.1 ps
+# with 0). 0 leaves the intake to global placement and the repair.
+PART_INTAKE_TREE ?= 2
 PART_INTAKE_FILES = $(if $(filter-out 0,$(PART_INTAKE_TREE)),flow/hpe_part/intake_tree.tcl)
 
 $(PART)/place.stamp: FORCE $(PART)/scan.odb

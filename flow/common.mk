@@ -1,6 +1,7 @@
 # PLATFORM
 export PLATFORM = asap7
-NUM_CORES = 8
+# Threads of every partition stage, pinned so that a run repeats.
+NUM_CORES = 12
 
 # MEMORIES
 MEMORY_LIST = build/memories/memories.mk

@@ -1,6 +1,7 @@
 TOP_BUILD := build/hpe_top
 TOP_FLOW := flow/hpe_top
-TOP_THREADS := 8
+# Threads of every top stage, pinned so that a run repeats.
+TOP_THREADS := 12
 TOP_RTL_DIR ?= rtl
 
 PART_BUILD := build/hpe_part
