@@ -68,7 +68,10 @@ wire       base_word = (word[9:4] == 6'h01);    // 0x040 to 0x07C
 wire [2:0] base_part = word[3:1];
 wire       base_high = word[0];
 
-wire mapped = (word <= WORD_LINE_COUNT) | base_word | ((word >= WORD_TBL_INDEX) & (word <= WORD_TBL_TAIL));
+// A register is mapped only at its word-aligned address: any address with
+// access_addr[1:0] not zero reads 0 and refuses a write, like an unmapped one.
+wire aligned = (access_addr[1:0] == 2'b00);
+wire mapped = aligned & ((word <= WORD_LINE_COUNT) | base_word | ((word >= WORD_TBL_INDEX) & (word <= WORD_TBL_TAIL)));
 
 // Configuration that the pipeline uses may only change while the engine is idle.
 wire config_word = (word == WORD_SEED) | (word == WORD_RADIX_SHIFT) | base_word;

@@ -59,8 +59,8 @@ reason = "every write is one 64-byte line at a line-aligned address, so the low 
 
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
-reason = "registers are 32-bit words at word-aligned addresses, and the bridge captures a transfer in its setup phase and holds pready low until the core answers, so penable adds nothing"
+names = ["apb_penable"]
+reason = "the bridge captures a transfer in its setup phase and holds pready low until the core answers, so penable adds nothing"
 
 # CROSSINGS
 [[crossing]]

@@ -121,6 +121,8 @@ module hpe_tb;
   localparam int GEN_SKEW    = 3;
   localparam int GEN_PAIRS   = 4;
   localparam int GEN_IN_STEP = 5;
+  localparam int GEN_STEP_SWEEP   = 6;
+  localparam int GEN_PAIRS_SPREAD = 7;
 
   beat_t  beat_q [$];
   beat_t  cur_beat;
@@ -557,6 +559,7 @@ module hpe_tb;
     static function automatic beat_t gen_beat();
       beat_t b;
       int    r [4];
+      int    k;
       b.last = 1'b0;
       b.keep = '1;
       b.data = rand512();
@@ -594,6 +597,26 @@ module hpe_tb;
           end
           r = '{pair_radix[0], pair_radix[1], pair_radix[2], pair_radix[3]};
           shuffle4(r);
+          for (int i = 0; i < 4; i++)
+            b.data[128*i +: 128] = row_for(r[i]);
+          pair_beat++;
+        end
+        GEN_STEP_SWEEP: begin
+          // rows 0 and 1 to radix partitions 2k and 2k+1 of the first partition, rows 2 and 3
+          // to 2k and 2k+1 of the second, k = (beat / 64) mod 32: pointers in step
+          k = (pair_beat / 64) % 32;
+          r = '{128 * pair_part[0] + 2 * k, 128 * pair_part[0] + 2 * k + 1,
+                128 * pair_part[1] + 2 * k, 128 * pair_part[1] + 2 * k + 1};
+          for (int i = 0; i < 4; i++)
+            b.data[128*i +: 128] = row_for(r[i]);
+          pair_beat++;
+        end
+        GEN_PAIRS_SPREAD: begin
+          // rows 0 and 1 to one radix partition of the first partition, rows 2 and 3 to one
+          // of the second, both drawn anew in every beat
+          k = 128 * pair_part[0] + pick(128);
+          r = '{k, k, 128 * pair_part[1] + pick(128), 0};
+          r[3] = r[2];
           for (int i = 0; i < 4; i++)
             b.data[128*i +: 128] = row_for(r[i]);
           pair_beat++;
@@ -1438,6 +1461,8 @@ module hpe_tb;
     static task automatic run_pairs();
       real rate;
       real rate_min;
+      real rate_step;
+      string stream_name;
       real idle_ns;
       real busy_ns;
       real worst_ns;
@@ -1505,8 +1530,8 @@ module hpe_tb;
           end
         end
       join
-      rate = window_rate;
-      $display("FIGURE rate_in_step %0.3f", rate);
+      rate_step = window_rate;
+      $display("in-step stream over pools of partitions 0 and 4: %0.3f rows per cycle", rate_step);
       $display("FIGURE tbl_access_ns %0.1f", worst_ns);
       // A table access may wait 16 clk cycles behind drains, and the answer may miss one pclk edge.
       if (worst_ns > idle_ns + 16.0 * clk_period + pclk_period + 0.5)
@@ -1522,6 +1547,34 @@ module hpe_tb;
       check_entry(pool[0][0]);
       check_entry(pool[4][1]);
       clear_flush_done(1'b1);
+
+      // Streams with at most two rows per partition and beat, every entry with room: the
+      // in-step sweep (rows 0 and 1 to radix partitions 2k and 2k+1 of a partition of 0 to 3,
+      // rows 2 and 3 to the same of one of 4 to 7), then pairs to radix partitions drawn anew
+      // each beat. Either is 4.0 when no row is refused.
+      setup_full(4000);
+      enable_stream();
+      for (int m = 0; m < 2; m++) begin
+        gen_mode     = (m == 0) ? GEN_STEP_SWEEP : GEN_PAIRS_SPREAD;
+        pair_part[0] = pick(4);
+        pair_part[1] = 4 + pick(4);
+        pair_beat    = 0;
+        gen_left     = 1 << 30;
+        measure_window(6000, 200);
+        stream_name = (m == 0) ? "in-step sweep" : "spread pairs";
+        $display("%s stream into partitions %0d and %0d: %0.3f rows per cycle",
+                 stream_name, pair_part[0], pair_part[1], window_rate);
+        if (m == 0) begin
+          if (window_rate < rate_step) rate_step = window_rate;
+          $display("FIGURE rate_in_step %0.3f", rate_step);
+        end else begin
+          $display("FIGURE rate_pairs_spread %0.3f", window_rate);
+        end
+        gen_left = 16;
+        end_relation(20000);
+        check_counters(stream_name);
+        clear_flush_done(1'b1);
+      end
     endtask
 
     static task automatic queue_rows(int rows [$], bit last);
@@ -1939,6 +1992,7 @@ module hpe_tb;
       end
       reg_expect(REG_SEED, seed_m, 32'hFFFFFFFF, "SEED after unmapped writes");
       reg_expect(REG_CTRL, CTRL_ENABLE, 32'h3, "CTRL after unmapped writes");
+      misaligned_rules();
 
       // read-only fields keep their values, whether or not the write is refused
       foreach (read_only[i]) begin
@@ -1953,6 +2007,44 @@ module hpe_tb;
       reg_write(REG_IRQ_ENABLE, 32'h0);
       reg_expect(REG_IRQ_ENABLE, 32'h0, 32'h1E, "IRQ_ENABLE");
       mixed_transfers(subset[1], subset[2], "back-to-back transfers");
+    endtask
+
+    // Every mapped word at an address with paddr[1:0] not zero, the engine idle: a read
+    // gives 0 with pslverr, and a write gets pslverr and leaves every register as it was.
+    static task automatic misaligned_rules();
+      logic [11:0] words [$];
+      logic [31:0] old_value [$];
+      logic [31:0] d;
+      logic [11:0] low;
+      int          r;
+      words = '{REG_CTRL, REG_STATUS, REG_IRQ_ENABLE, REG_SEED, REG_RADIX_SHIFT, REG_FULL_INDEX,
+                REG_KEEP_COUNT, REG_ROW_COUNT, REG_LINE_COUNT, REG_TBL_INDEX, REG_TBL_OFFSET,
+                REG_TBL_LIMIT, REG_TBL_CMD, REG_TBL_TAIL};
+      for (int h = 0; h < 8; h++) begin
+        words.push_back(REG_BASE_LO + 12'(8 * h));
+        words.push_back(REG_BASE_HI + 12'(8 * h));
+      end
+      // the staged offset differs from the entry's, so a table command that acts shows
+      r = subset[0];
+      reg_write(REG_TBL_INDEX, r);
+      reg_write(REG_TBL_OFFSET, off_m[r] ^ 32'h5);
+      reg_write(REG_TBL_LIMIT, lim_m[r] ^ 32'h3);
+      foreach (words[i]) begin
+        reg_read(words[i], d);
+        old_value.push_back(d);
+      end
+      foreach (words[i]) begin
+        low = 12'(1 + i % 3);
+        reg_read_rejected(words[i] + low, "misaligned address");
+        d = (words[i] == REG_TBL_CMD) ? ((i % 2) ? CMD_READ : CMD_WRITE) : ~old_value[i];
+        reg_write_rejected(words[i] + low, d, "misaligned address");
+        if (words[i] == REG_TBL_CMD) begin
+          reg_write_rejected(words[i] + 12'(1 + (i + 1) % 3), (i % 2) ? CMD_WRITE : CMD_READ, "misaligned address");
+        end
+      end
+      foreach (words[i])
+        reg_expect(words[i], old_value[i], 32'hFFFFFFFF, $sformatf("register %h after misaligned accesses", words[i]));
+      check_entry(r);
     endtask
 
     static task automatic busy_writes();
@@ -3561,6 +3653,7 @@ module hpe_tb;
     case (test_name)
       "workload":                watchdog_ns = 6.0e5;
       "two_row":                 watchdog_ns = 1.0e6;
+      "pairs":                   watchdog_ns = 1.0e6;
       "latency", "reset_apb":    watchdog_ns = 6.0e4;
       "axi", "region":           watchdog_ns = 1.0e5;
       default:                   watchdog_ns = 2.5e5;
