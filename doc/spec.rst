@@ -35,7 +35,8 @@ APB clock              ``pclk``, 10 ns in both modes, asynchronous to ``clk``
 resets                 ``rst_n`` (core), ``presetn`` (APB), both active low
 modes                  ``func``, ``shift`` (``scan_en`` = 1)
 bench figures          ``rate_uniform``, ``rate_two_row``, ``rate_start``, ``rate_pairs``,
-                       ``rate_in_step``, ``latency_cycles``, ``tbl_access_ns``
+                       ``rate_in_step``, ``rate_pairs_spread``, ``latency_cycles``,
+                       ``tbl_access_ns``
 =====================  ======================================================
 
 Pipeline and latency
@@ -129,8 +130,14 @@ losses are too small to show.
 Two rows at most per partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 4.0 target is measured on uniform keys from which each beat that would
-give a partition more than two rows is redrawn. Nothing splits, so the rate is
+The 4.0 target holds on every stream in which no partition takes more than two
+rows of a beat. The design meets it on uniform keys from which each beat that
+would give a partition more than two rows is redrawn, and on pairs that stay in
+one radix partition for some beats (see Pairs). It misses it when the drains of
+a partition miss the write-back register, on pointers in step and on pairs
+spread over many radix partitions (see Pointers in step).
+
+On the redrawn uniform keys nothing splits, so the rate is
 4.0 only if no partition ever stalls in the measured window and the centre
 merge never idles while either chain holds a line. The AXI port is then fully
 loaded at one line per cycle.
@@ -187,7 +194,9 @@ Two limits apply to this stream.
   and was blocked, and the first bench run measured 3.458 rows per cycle. With
   the drain in the fill cycle the changes cost nothing. When the pairs spread
   over many radix partitions, every drain misses and the stream meets the
-  limits of the in-step case below.
+  limits of the in-step case below. With the radix partition of each pair
+  drawn anew in every beat, in two partitions, the bench measures 3.233 rows
+  per cycle (``rate_pairs_spread``).
 
 Pointers in step
 ~~~~~~~~~~~~~~~~
@@ -206,28 +215,36 @@ bank reads and two table port cycles.
   exactly the 0.5 lines per cycle that the stream needs.
 
 Both limits are met with no slack, so every deferral and every late drain is
-lost for good. The bench measures 3.395 rows per cycle with two busy
-partitions (``rate_in_step``). It is a known bound of the design, which the
-bench reports, and it is not covered by the 4.0 target. Under this stream an
+lost for good. The bench sends two in-step streams into two busy partitions.
+In the first each partition changes its two radix partitions every 16 beats
+and the bench measures 3.395 rows per cycle. In the second, rows 0 and 1 of
+beat ``n`` go to radix partitions ``2k`` and ``2k+1`` of a partition of 0 to 3,
+and rows 2 and 3 to the same of a partition of 4 to 7, with ``k = (n / 64) mod
+32``, and the bench measures 3.200. ``rate_in_step`` is the lower of the two.
+Both this stream and the spread pairs miss the requirement's 4.0 rows per
+cycle. Meeting it needs more bank or table port bandwidth per partition, a
+change to the architecture that has not been made. Under the first stream an
 APB table read takes 60 ns, the same as on an idle engine (``tbl_access_ns``).
 
 Measured figures
 ~~~~~~~~~~~~~~~~
 
 The figures below are from the bench at ``LINE_FIFO_DEPTH`` 3, on the RTL with
-the six-row deferral buffer and the fill-cycle drain.
+the six-row deferral buffer and the fill-cycle drain
+(``signoff run signoff/hpe_top.toml --only bench`` at commit 83b65e9).
 
-====================  ==============  ==========================================
-figure                value           target
-====================  ==============  ==========================================
-``rate_uniform``      3.805           at least 3.6
-``rate_two_row``      4.000           4.0
-``rate_start``        4.000           4.0
-``rate_pairs``        4.000           4.0
-``rate_in_step``      3.395           known bound, reported only
-``latency_cycles``    14 (best 13)    at most 16
-``tbl_access_ns``     60              idle time plus 16 ``clk`` and one ``pclk``
-====================  ==============  ==========================================
+=====================  ==============  ==========================================
+figure                 value           target
+=====================  ==============  ==========================================
+``rate_uniform``       3.805           at least 3.6
+``rate_two_row``       4.000           4.0
+``rate_start``         4.000           4.0
+``rate_pairs``         4.000           4.0
+``rate_in_step``       3.200           4.0, missed
+``rate_pairs_spread``  3.233           4.0, missed
+``latency_cycles``     14 (best 13)    at most 16
+``tbl_access_ns``      60              idle time plus 16 ``clk`` and one ``pclk``
+=====================  ==============  ==========================================
 
 Partition
 ---------

@@ -48,7 +48,9 @@ from a report, a review or a failing test, named in the commit.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sustained rate, uniform keys | at least 3.6 rows/cycle | 3.805 | bench `workload`, 53e1fa6 |
-| rate, at most two rows per partition and beat | 4.0 rows/cycle | 4.000 | bench `two_row`, 53e1fa6 |
+| rate, at most two rows per partition and beat: uniform keys with heavier beats redrawn | 4.0 rows/cycle | 4.000 | bench `two_row`, 53e1fa6 |
+| rate, at most two rows per partition and beat: two partitions with pointers in step | 4.0 rows/cycle | 3.200, **missed** (`rate_in_step`, the lower of two in-step streams) | bench `pairs`, 83b65e9 |
+| rate, at most two rows per partition and beat: pairs to a radix partition drawn anew each beat | 4.0 rows/cycle | 3.233, **missed** (`rate_pairs_spread`) | bench `pairs`, 83b65e9 |
 | latency, last row in to line out | at most 16 cycles | 14 | bench `latency`, 53e1fa6 |
 | partition utilization | 56% | 53.6% placed, 56.6% at global route and at sign-off (56.64% by `make check-floorplan-part`) | part-place-6, part-groute-12, part-final-7 |
 | partition aspect ratio | at most 1.5:1 | 1.48 (122.4 x 181.2 um core) | part-place-3 |
@@ -411,6 +413,14 @@ stage's flush-issue flag (the flush completion also needs every partition's
 
 ## Open items
 
+- Rate with at most two rows per partition and beat: the requirement's 4.0
+  rows per cycle is missed on two partitions with pointers in step (3.200,
+  `rate_in_step`) and on pairs to a radix partition drawn anew each beat
+  (3.233, `rate_pairs_spread`), bench at 83b65e9. Every drain there misses
+  the write-back register, and the four banks and the table port are loaded
+  exactly to their limit (specification, Rate, Pointers in step). No change
+  to the architecture has been made for it. Both goals are in
+  `signoff/pending`.
 - Top setup at SS: -83.9 ps in `top-final-9` (200 endpoints, TNS
   -4.68 ns), the best so far; met at TT and FF. The failing paths are AXI
   write entries and `m_axi_wready` into the AXI lane select; output
