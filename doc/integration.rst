@@ -76,7 +76,8 @@ two-flop synchroniser, the transfer and answer registers, which are held while
 their toggle is pending, and ``presetn`` into the core side of the bridge
 through a reset synchroniser. The SDC bounds every crossing to one ``clk``
 period and does not check hold across it. In the ``shift`` mode both clocks run
-at 10 ns from the tester.
+at 10 ns from the tester. When each clock may stop is in the HPE ports and
+registers document (Resets).
 
 Resets
 ------

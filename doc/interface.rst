@@ -87,14 +87,15 @@ row 0 to 3 within a beat) into lines of four. Slot ``s`` of a line is its
 - ``wdata`` holds the row of slot ``s`` in ``wdata[128s+127:128s]``,
 - ``wstrb`` is all ones.
 
-The lines of one radix partition leave in offset order. Between radix
-partitions the order on the port is free. The engine holds ``awvalid`` and
-``wvalid`` with a stable payload until the handshake, and neither valid ever
-waits for the other channel's ready. AW and W of the lines are issued in the
-same line order, and either channel may run up to two lines ahead of the other.
-``bready`` is high outside core reset. The engine counts up to 4,095 outstanding
-writes (AW accepted, B not yet received), and the slave must not hold more than
-that without a response.
+The lines of one radix partition leave in offset order. Lines of one partition
+leave in the order in which they complete, and a flush's partial lines after
+its full lines. Between partitions the order is free. The engine holds
+``awvalid`` and ``wvalid`` with a stable payload until the handshake, and
+neither valid ever waits for the other channel's ready. AW and W of the lines
+are issued in the same line order, and either channel may run up to two lines
+ahead of the other. ``bready`` is high outside core reset. The engine counts up
+to 4,095 outstanding writes (AW accepted, B not yet received), and the slave
+must not hold more than that without a response.
 
 Stream flow control
 -------------------
@@ -106,7 +107,8 @@ does not depend on ``tvalid``. It is low:
 - while ``CTRL.ENABLE`` is 0, which is its reset value,
 - for one cycle per split beat. A beat that gives some partition three or four
   valid rows is issued to the partitions in two cycles, and the stream loses one
-  cycle for it, two cycles after its acceptance when nothing stalls,
+  cycle for it. With nothing stalling, no beat is accepted at the fourth ``clk``
+  edge after the one that accepted it,
 - while the engine stalls,
 - in the cycle in which a ``CTRL.FLUSH`` request inserts its empty beat,
 - from the acceptance of a beat with ``tlast`` until software clears
@@ -166,7 +168,7 @@ address        name                   access            reset        fields
 0x010          ``RADIX_SHIFT``        RW                0            [4:0], 0 to 22
 0x014          ``FULL_INDEX``         RO                0            [9:0] radix partition of the latest region-full wait
 0x018          ``KEEP_COUNT``         RO, write clears  0            rows dropped for mixed ``tkeep``
-0x01C          ``ROW_COUNT``          RO, write clears  0            valid rows accepted
+0x01C          ``ROW_COUNT``          RO, write clears  0            valid rows
 0x020          ``LINE_COUNT``         RO, write clears  0            W beats accepted
 0x040 + 8h     ``REGION_BASE_LO[h]``  RW                0            [31:6] base bits 31:6, bits 5:0 read 0
 0x044 + 8h     ``REGION_BASE_HI[h]``  RW                0            [7:0] base bits 39:32
@@ -179,25 +181,28 @@ address        name                   access            reset        fields
 
 - ``CTRL.ENABLE`` lets the stream in. Writing 1 to ``CTRL.FLUSH`` requests a
   flush, which reads 1 until it is taken. Writing 0 to it has no effect.
-- ``STATUS.IDLE`` is 1 when no row or line is anywhere in the engine (stream
-  stages, partitions, including rows of partial lines, chain and AXI stage) and
-  no AXI write is outstanding. Between relations it is therefore 1 only after a
-  flush.
-- ``STATUS[4:1]`` are sticky and cleared by writing 1. ``FLUSH_DONE`` is set at
-  the end of a flush. ``KEEP_ERR`` is set by a keep error. ``REGION_FULL`` is
-  set while any line waits at its limit, so a clear while a line still waits is
-  followed by a set in the next cycle. ``BRESP_ERR`` is set by a B response
-  other than OKAY, and the line still counts as written.
+- ``STATUS.IDLE`` is 1 when no flush is in progress, no valid row has been
+  accepted since the last flush completed or since core reset, no beat or line
+  is in the engine, and no AXI write is outstanding. It is therefore 0 from a
+  relation's first valid row until its flush completes.
+- ``STATUS[4:1]`` are sticky and cleared by writing 1. An event in the same
+  cycle as a clear sets the bit. ``FLUSH_DONE`` is set at the end of a flush.
+  ``KEEP_ERR`` is set when a row with a keep error leaves the stream input
+  register. ``REGION_FULL`` is set in every cycle in which a line waits at its
+  limit, so it stays set while a line waits. ``BRESP_ERR`` is set by a B
+  response other than OKAY, and the line still counts as written.
 - ``irq`` is the OR of ``STATUS[4:1] & IRQ_ENABLE[4:1]``, carried into
   ``pclk`` and registered. It follows a change within 4 ``pclk`` cycles.
 - ``SEED``, ``RADIX_SHIFT``, ``REGION_BASE_LO`` and ``REGION_BASE_HI`` can be
   written only while ``STATUS.IDLE`` is 1. Otherwise the write completes with
-  ``pslverr`` and has no effect. A write of 23 to 31 to ``RADIX_SHIFT`` also
-  gets ``pslverr`` and has no effect.
+  ``pslverr`` and has no effect. A write to ``RADIX_SHIFT`` whose bits [4:0]
+  are 23 to 31 also gets ``pslverr`` and has no effect.
 - ``FULL_INDEX`` is ``{h, local index}`` of the latest line to begin waiting.
   When two partitions begin in the same cycle, the lower ``h`` is taken.
 - The counters wrap at 2^32. Any write clears a counter. An event in the same
-  cycle as the clear may or may not be counted.
+  cycle as the clear may or may not be counted. ``ROW_COUNT`` and ``KEEP_COUNT``
+  count a beat's rows when it leaves the stream input register, so a beat held
+  there by a stall is counted when the stall ends.
 - ``TBL_CMD`` 1 loads the entry ``TBL_INDEX`` into ``TBL_OFFSET``,
   ``TBL_LIMIT`` and ``TBL_TAIL``. ``TBL_CMD`` 2 writes ``TBL_OFFSET`` and
   ``TBL_LIMIT`` to the entry. The APB write completes only when the partition
@@ -217,13 +222,13 @@ The bounds below count the cycles of the access phase (``penable`` high), up to
 and including the cycle with ``pready`` high, at 100 MHz ``pclk`` and 1 GHz
 ``clk``:
 
-======================================  ======
-transfer                                cycles
-======================================  ======
-register read or write                  6
-``TBL_CMD`` under full drain traffic    10
-transfer begun with the core in reset   4
-======================================  ======
+=================================================  ======
+transfer                                           cycles
+=================================================  ======
+register read or write, and a refused ``TBL_CMD``  6
+``TBL_CMD`` under full drain traffic               10
+transfer begun with the core in reset              4
+=================================================  ======
 
 The request crosses into ``clk`` through two flops (at most 3 ns) and the access
 takes at most 2 ns. The acknowledge crosses back through two ``pclk`` flops and
@@ -306,15 +311,16 @@ line with the same beat
 AW against W                                           Either channel may lead by up to two lines. Both follow the same line order.   ``test=axi``
 B responses                                            One ID, in order. A response is not matched to a line, only counted.           ``test=axi``
 counter clear against an event                         The event may or may not be counted.                                           none
-``STATUS`` clear against a held condition              ``REGION_FULL`` sets again in the next cycle. The other bits stay clear        ``test=region``,
-                                                       until their next event.                                                        ``test=limit_raise``
+``STATUS`` clear against a held condition              ``REGION_FULL`` stays set while a line waits at its limit. The other bits      ``test=region``,
+                                                       stay clear until their next event.                                             ``test=limit_raise``
 =====================================================  =============================================================================  ========================
 
 Resets
 ------
 
 The two resets are independent. Both clocks must run while either reset is
-asserted.
+asserted. Outside reset, ``pclk`` may stop between APB transfers, and ``clk``
+while ``STATUS.IDLE`` is 1 and no APB transfer is in progress.
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
@@ -340,8 +346,9 @@ The ``pclk`` side of the bridge and the core side of the bridge clear. A
 transfer in flight is abandoned, and a write already passed to the core may or
 may not take effect (order free). A ``TBL_CMD`` already passed to a partition
 completes inside the core. The core registers and the row traffic are not
-affected. ``apb_pready`` and ``irq`` are low while ``presetn`` is low, and
-``irq`` returns to the core's level within 4 ``pclk`` cycles after release.
+affected. ``apb_pready`` is low while ``presetn`` is low, and ``irq`` from the
+first ``pclk`` edge after ``presetn`` falls. ``irq`` returns to the core's level
+within 4 ``pclk`` cycles after release.
 
 Ports in reset
 ~~~~~~~~~~~~~~
@@ -355,7 +362,7 @@ stream             ``tready`` low, falling with ``rst_n``             not affect
 AXI write          ``awvalid``, ``wvalid``, ``bready`` low, falling     not affected
                    with ``rst_n``
 APB                transfers complete with ``pslverr``, no effect     ``pready`` low, no transfer taken
-``irq``            low within 4 ``pclk`` cycles                       low
+``irq``            low within 4 ``pclk`` cycles                       low from the first ``pclk`` edge
 =================  =================================================  ======================================
 
 Minimum lengths
