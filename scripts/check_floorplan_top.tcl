@@ -8,7 +8,7 @@ set channel_width 7.236
 set channel_window {7.0 10.0}
 set keep_out_x 2.0
 set keep_out_y 1.08                     ;# four rows, halo_rows in the floorplan script
-set spine_minimum 56.16
+set spine_minimum 65.88                 ;# 244 rows, HPE specification, Floorplan, Top
 set clock_gap 12.0
 set partition_blocked {M1 M2 M3 M4 M5 M6}
 set partition_pin_layers {M3 M5}
@@ -155,7 +155,7 @@ set die_expected [expr {3 * $column_pitch + $part_width}]
 set south_top [tcl::mathfunc::max {*}[lmap number {0 1 2 3} {lindex [dict get $part_box $number] 3}]]
 set north_bottom [tcl::mathfunc::min {*}[lmap number {4 5 6 7} {lindex [dict get $part_box $number] 1}]]
 set spine [um [expr {$north_bottom - $south_top}]]
-if {abs($die_width - $die_expected) > 0.0005 || $spine < $spine_minimum} {
+if {abs($die_width - $die_expected) > 0.0005 || $spine < $spine_minimum - 0.0005} {
     fail [format "spine: die %.3f x %.3f um with a spine of %.3f um, expected %.3f um wide and a spine of at least %.2f um" \
         $die_width $die_height $spine $die_expected $spine_minimum]
 } else {

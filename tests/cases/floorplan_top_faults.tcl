@@ -33,8 +33,9 @@ switch $fault {
         move u_part2 -2.0 0
     }
     spine {
+        # 5 um short of the specification's 65.88 um, above the 56.16 um that overflowed
         foreach name {u_part4 u_part5 u_part6 u_part7} {
-            move $name 0 -10.0
+            move $name 0 -5.0
         }
     }
     pins {
