@@ -32,11 +32,11 @@ listed under "Open items".
 
 ## RTL freeze
 
-The RTL is frozen at commit 348c30c. The partition's RTL has not changed since
-109b372, and the last change to the top (the outstanding-write count behind
-registered handshakes) was called for by the top's setup report
-(`top-hold-1`, -88.0 ps at `m_axi_awready`). Later RTL changes need a reason
-from a report, a review or a failing test, named in the commit.
+The RTL is frozen at commit 83b65e9. The partition's RTL has not changed since
+109b372, and the last change to the top (the register decode refuses an
+address with `paddr[1:0]` not zero) was called for by a failing test. Later
+RTL changes need a reason from a report, a review or a failing test, named in
+the commit.
 
 | level | die (um) | core (um) | utilization |
 |---|---|---|---|
@@ -386,17 +386,23 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 `check_floorplan`, the scan shift through the partition's chains, `signoff run
 --early` on the placed partition and on the top's synthesized netlist,
 `check_floorplan_top` on the top's floorplan and power grid built from the
-placed partition's abstract, and `check_withdrawn`. It took 25 minutes on this
-machine (commit 6f69890, beside flow runs). Coverage is 99.3% of
-lines and 98.6% of branches (last measured before the bench additions of
-53e1fa6). The mutation run catches 29 of 30 mutants over all modules and 18 of
-20 in control logic. The three survivors were each tried against the bench by
-hand and are equivalent at the ports: the clock edge of the port-enable
+placed partition's abstract, and `check_withdrawn`. It took 40 minutes on this
+machine (commit 75db8be, beside the partition's layout run). Coverage there
+is 99.3% of lines and 98.6% of branches, and the mutation run catches 28 of
+30 mutants over all modules and 18 of 20 in control logic. Three survivors were each tried against the bench
+by hand and are equivalent at the ports: the clock edge of the port-enable
 synchroniser's second stage (every signal it gates comes from a flop still
 held by the core reset), a restart of the flush walk while it walks (no
 second `bc_last` can reach a walking partition), and the reset of the AXI
 stage's flush-issue flag (the flush completion also needs every partition's
-`flush_done`, which a core reset clears).
+`flush_done`, which a core reset clears). The fourth, a constant in the
+column-2 line node's second grant, changes only the idle class's test of the
+south input, which is reached only when north is idle and unmasked and then
+wins the pick. `yosys -s tests/cases/mutant_line_node/equiv.ys` proves the
+mutated node equal to `rtl/hpe_line_node.v` (2,834 cells proven), and
+`control.ys`, the same flip in the active class, fails with two cells
+unproven.
+The whole bench also gave the same port trace with and without it.
 
 ## Repository
 
