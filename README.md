@@ -96,56 +96,6 @@ the port; the ECO's first round had stopped on a connectivity check
 (DRT-0206) that names no net, and its own check found only nets with no
 wire.
 
-**hpe_part rebuilt, run `part-final-7`: SIGNOFF OPEN.** `make final-part`
-from an empty build folder on a new machine, with the same scripts and
-8 threads, did not repeat `part-final-5`: setup at global route was
--101.1 ps against -4.6 ps, and the ECO routed 785 nets again against 185
-(`runs/part-route-7.rst`). Its first result (`part-final-6`, SIGNOFF FAIL,
-22 passed) had one open net, `bc_row[224]`, which the ECO's detailed route
-left without any wire and without a marker. The ECO stage now routes such
-nets again and stops if any remains; run again (`part-final-7`), it
-connected the net. `signoff run signoff/hpe_part.toml --record -j 4` on
-`part-final-7` read 25 checks passed and two open:
-
-| class | item | figure |
-|---|---|---|
-| timing | slack | setup -36.9 ps at SS in func (42 endpoints, TNS -0.511 ns, `bc_radix[18]` into `u_intake.second_row[64]`); hold -2.2 ps at SS (1 endpoint, in shift) and -6.8 ps at FF (17 endpoints) |
-| timing | electrical | 7 pins over the 320 ps slew limit at SS, 2 at TT, 2 at FF (worst 413.0 ps) |
-
-Routing, LVS, DRC (50 windows), IR drop (0.58%), power (28.2 mW), bench,
-coverage, mutants, gate-level simulation, equivalence and RTL match pass.
-The project's partition checks (`check-floorplan-part`, `check-scan-part`)
-pass on it.
-
-**hpe_part, run `part-final-5`: SIGNOFF OPEN.** 25 checks pass and two
-are open in `signoff/pending`, from `signoff run signoff/hpe_part.toml -j 8
---record`:
-
-| class | item | figure |
-|---|---|---|
-| timing | slack, setup func SS | -24.2 ps, 65 endpoints, TNS -0.584 ns (the input `bc_radix[27]` through the intake compare into `u_intake.second_row[79]`) |
-| timing | electrical, slew in both modes | one pin over 320 ps (`_38749_/A`, 423.8 ps at SS, 394.0 ps at TT, 378.8 ps at FF) |
-
-Routing, LVS and DRC (50 windows) are clean, and hold is met at every corner
-(+11.5 ps at SS, +13.9 ps at TT, +6.4 ps at FF). The run is `part-route-6`
-after the ECO with its repair (`part-eco-3`, `runs/part-route-6.rst`). The
-spine inputs now have a minimum input delay of 30 ps, so the hold repair no
-longer loads them with delay cells, and the global route holds M2 and M3
-back: the detailed route took 69 minutes and left 10 markers, against
-3 h 20 min and 244 markers for `part-route-5`, and the ECO routed its 185
-nets again without a marker. Passing figures of the same run: setup
-+77.5 ps at TT and +122.2 ps at FF; port registers within 22.7 ps of the
-mean, clock slew 45.4 ps at TT; IR drop 0.39% against 0.75%; power 28.2 mW
-at TT on the `workload` run; coverage 100% of lines and branches; mutants
-29 of 30 and 20 of 20; gate-level simulation, equivalence and RTL match.
-
-`part-final-4`, the same route without the ECO's repair, read setup
--18.0 ps (40 endpoints), met hold, and had 64 slew pins at SS and one
-capacitance pin. `part-final-3` failed on setup (-52.9 ps), hold (-5.0 ps),
-67 slew pins, 244 router markers, 23 shorts and eight DRC misses in its pin
-band, and `part-final-2` on setup (-35.4 ps), hold (-5.9 ps), 64 slew pins,
-39 router markers and three shorts.
-
 **hpe_top, run `top-final-9`: SIGNOFF OPEN.** The top was built again
 from its floorplan on the views of `part-final-9`, with the interface bands
 at half the span of their pins (6 stream rows, 12 AXI rows) and global
@@ -156,7 +106,10 @@ whole top 1,622 two-pin nets ran more than 10 um out of their way (48.9 mm),
 1,261 (29.2 mm) now. The floorplan to the routed top took 1 h 39 min at 12
 threads, and the detailed route ended with no marker. `signoff run
 signoff/hpe_top.toml --record -j 12`, every group, read SIGNOFF OPEN, 25
-checks passed (53 minutes). The open classes, each in `signoff/pending`:
+checks passed (53 minutes). It was built from the RTL before the register
+decode was mended at 83b65e9, so its netlist still answers an address with
+`paddr[1:0]` not zero as its word. No top layout of the current RTL has been
+run. The open classes, each in `signoff/pending`:
 
 | class | item | figure |
 |---|---|---|
@@ -166,12 +119,6 @@ checks passed (53 minutes). The open classes, each in `signoff/pending`:
 | timing | clocks | 454 of 1,692 port registers more than 50 ps from the mean arrival at SS (worst 65.3 ps, `u_stream_in.beat_data[264]`, early), 1 at TT (50.3 ps), none at FF; 27 clock pins over 60 ps of slew at TT (worst 103.6 ps) |
 | project | levels | the partition's own run is OPEN |
 
-Against `top-final-8`: setup at SS from -247.2 to -83.9 ps, slew pins at
-SS from 181 to 63, hold at FF from -1.8 to -0.6 ps, port registers over the
-window at TT from 194 to 1 and at FF from 62 to 0, the worst at SS from
-91.3 to 65.3 ps. Worse: TNS at SS from -3.53 to -4.68 ns (97 to 200
-endpoints), 454 port registers over the window at SS against 364, the
-output `scan_out[21]` from -8.8 to -35.4 ps, and one capacitance pin.
 Passing in the same run: lock, size, design, structure, equivalence,
 bench, coverage, gate-level simulation, crossings, placement, parasitics,
 corners, power (233.6 mW at TT), RTL match, LVS, grid, macros, routing,
@@ -179,129 +126,6 @@ mutants, exceptions, constraints, SDC, IR drop (0.53% VDD, 0.49% VSS
 against 2.25%), DRC and goals. `make check-scan-top` (64 chains, 69,760
 flops), `check-slvt` (0.89% top, 3.97% overall), `check-channels`,
 `check-withdrawn` and `check-handoff` pass on it.
-
-The ECO stage's setup round on this routed top, without its clock edits
-(`TOP_ECO_CLOCK=0`, `top-eco-4`), took setup at SS to -68.4 ps on the new
-nets' placement estimates with 35 cells changed, and was stopped in its
-detailed route; it is not in the result.
-
-**hpe_top, run `top-final-8`: SIGNOFF OPEN.** The stages of `top-final-7`
-up to the balance, then the global route stage of commit e819db2, which
-buffers every logic gate or flop whose net spans more than 60 um before its
-timing repair (218 nets), the hold repair at the global route and the
-detailed route (31 minutes on 14 threads, no marker), on the views and GDS
-of `part-final-9` (`runs/top-final-8.rst`). `signoff run
-signoff/hpe_top.toml --record -j 12`, every group, read SIGNOFF OPEN, 25
-checks passed (45 minutes). The open classes, each in `signoff/pending`:
-
-| class | item | figure |
-|---|---|---|
-| timing | slack, setup func SS | -247.2 ps, 97 endpoints, TNS -3.53 ns: AXI write entries, worst `u_axi_write.source_q[0]` into `u_axi_write.entry0_q[119]` through a BUFx2 driving 43.6 fF and an HB3 cell of the global route's hold repair driving 19.9 fF (257.6 ps); output `scan_out[21]` -8.8 ps (2 endpoints); met at TT (+50.0 ps), FF (+101.9 ps) and in shift |
-| timing | slack, hold | -1.8 ps at FF in both modes (1 endpoint, `u_broadcast.bc_row[446]` SI); met at TT (+11.3 ps) and SS (+16.6 ps) |
-| timing | electrical | 181 pins over the 320 ps slew limit at SS (worst 565.5 ps), 57 at TT, 38 at FF; no capacitance pin |
-| timing | clocks | 364 of 1,694 port registers more than 50 ps from the mean arrival at SS (worst 91.3 ps, `u_axi_write.entry0_q[199]`), 194 at TT, 62 at FF; 31 clock pins over 60 ps of slew at TT (worst 86.3 ps) |
-| project | levels | the partition's own run is OPEN |
-
-Against `top-final-7`: hold at FF from -16.1 ps (37 endpoints) to -1.8 ps
-(1), slew pins at SS from 247 to 181, port registers over the window at SS
-from 399 to 364; worse: setup at SS from -224.1 ps (82 endpoints) to
--247.2 ps (97), setup at TT from +62.9 to +50.0 ps, and 31 clock pins over
-the slew limit against 23. Passing in the same run: lock, size, design,
-structure, equivalence, bench, coverage (99.3% of lines, 98.6% of
-branches), gate-level simulation, crossings, placement, parasitics,
-corners, power (234.2 mW at TT), RTL match, LVS, grid, macros, routing,
-mutants, exceptions, constraints, SDC, IR drop (0.57% VDD, 0.55% VSS
-against 2.25%), DRC and goals. `make check-scan-top` (64 chains, 69,760
-flops), `check-slvt` (1.07% top, 4.00% overall), `check-channels` and
-`check-withdrawn` pass on it.
-
-The ECO on the routed top (`runs/top-eco-2.rst`, `top-eco-2` and
-`top-eco-3`) read the routed top's own extraction at SS, which gives the
-same wires as sign-off's, buffered the slew drivers, repaired setup and
-moved the late port-register groups up their clock chains: setup at SS
-went from -224.1 to -91.1 ps and slew pins from 247 to 52 on its
-extraction, but its detailed route left 1,117 and 1,405 violations in the
-spine's centre, so the stage is off (`TOP_ECO=0`).
-
-**hpe_top, run `top-final-7`: SIGNOFF OPEN.** The top was built
-from its floorplan on the views of `part-final-9` with the stage scripts
-of commit 23b7e25 (`runs/top-final-7.rst`): pin tracks 2 um clear of the
-partitions' side edges, the stream and AXI input registers 25 ps ahead of
-the mean arrival, and up to 16 launch registers of failing paths clocked
-earlier at the balance stage; detailed route on 12 threads in 38 minutes
-to no marker, extraction without the hold ECO (`TOP_ECO=0`), GDS merged
-with that of `part-final-9`. `signoff run signoff/hpe_top.toml --record
--j 10` with every group read SIGNOFF FAIL, 22 checks passed (48 minutes):
-crossings, routing and LVS failed only on their pending rows, which named
-`top-final-6`'s misses. With those rows removed, `signoff run
-signoff/hpe_top.toml --record -j 9` read SIGNOFF OPEN, 25 checks passed
-(60 minutes beside flat timing and the scan check). The open classes, each in
-`signoff/pending`:
-
-| class | item | figure |
-|---|---|---|
-| timing | slack, setup func SS | -224.1 ps, 82 endpoints, TNS -3.21 ns: AXI write entries from `u_node_col1.head_q[1]` (worst into `u_axi_write.entry0_q[512]`) and `u_node_col2.head_q[0]`, through a chain of seven buffers and an OAI22x1 merge of 287.6 ps at 25.0 fF; met at TT (+62.9 ps) and FF (+112.5 ps) and in shift |
-| timing | slack, hold | -16.1 ps at FF in both modes (37 endpoints: a scan shift into `part_reset_n_q[5]` SI, `scan_in[57]`, 27 stream inputs by up to 4.7 ps), -1.9 ps at TT (1 endpoint); met at SS (+5.3 ps) |
-| timing | electrical | 247 pins over the 320 ps slew limit at SS (worst 624.5 ps; 103 driven by OAI22x1 merge gates), 74 at TT, 26 at FF; no capacitance pin |
-| timing | clocks | 399 of 1,694 port registers more than 50 ps from the mean arrival at SS (worst 95.4 ps, the AXI write entry groups of the outer columns), 115 at TT, 18 at FF; 23 clock pins over 60 ps of slew at TT (worst 93.7 ps) |
-| project | levels | the partition's own run is OPEN |
-
-Against `top-final-6`: setup at SS from -264.7 ps (162 endpoints) to
--224.1 ps (82), the stream inputs no longer among them; setup at TT from
-+4.0 to +62.9 ps; slew pins at SS from 287 to 247 and capacitance pins
-from 10 to 0; router markers from 4 to 0 and LVS clean; the scan chains
-no longer end on a synchroniser. Worse: hold at FF from -2.7 ps (1
-endpoint) to -16.1 ps (37), and port-register skew, which passed, now has
-399 registers over 50 ps at SS. Passing in the same run: lock, size,
-design, structure, equivalence, bench, coverage (99.3% of lines, 98.6% of
-branches), gate-level simulation, placement, parasitics, corners, power
-(234.2 mW at TT), RTL match, grid, macros, mutants, exceptions,
-constraints, SDC, IR drop (0.58% against 2.25%), DRC (448 of 2,236
-windows) and goals.
-
-**hpe_top, run `top-final-6`: SIGNOFF FAIL.** The top was built from its
-floorplan on the views of `part-final-8` with the stage scripts of commit
-3762be3 (`runs/top-final-6.rst`): the column clock trunk of cc65f43, pin
-tracks clear of the M7 straps, a 25% slew margin at placement and the pin
-nets kept out of repair; detailed route on 12 threads in 39 minutes to 4
-markers, extraction without the hold ECO (`TOP_ECO=0`), GDS merged with
-that of `part-final-9`. `signoff run signoff/hpe_top.toml --record -j 12`
-with every group, on the views of `part-final-9`: SIGNOFF FAIL, 21 checks
-passed (45 minutes). The
-failing and open classes, each in `signoff/pending`:
-
-| class | item | figure |
-|---|---|---|
-| timing | slack, setup func SS | -264.7 ps, 162 endpoints, TNS -7.32 ns: 12 stream inputs through two HB3 delay cells that the hold repair at the global route put behind their port buffers (`s_axis_tdata[456]` into `u_stream_in.beat_data[456]`), then 127 AXI write entries from `u_node_col1.head_q[1]` (-147.3 ps); output setup -18.8 ps at `scan_out[21]` (2 endpoints) |
-| timing | slack, hold | -2.7 ps at FF in both modes (1 endpoint, a scan input in `u_broadcast`); met at SS (+2.4 ps) and TT (+7.7 ps) |
-| timing | electrical | 287 pins over the 320 ps slew limit at SS (worst 618.4 ps, a stream input register's D), 83 at TT, 23 at FF; 10 pins over the capacitance limit (delay cells of the hold repair) |
-| timing | clocks | 8 clock pins over 60 ps of slew at TT (worst 101.6 ps); port-register skew passes |
-| layout | routing, lvs | 4 markers and 2 shorts, all at the first pin of each row (`s_axis_tdata[0]`, `m_axi_wdata[0]`), whose wire the router took down to M6 inside the partition to reach a channel track |
-| project | crossings | scan chain 63 ends on a synchroniser's first stage (`u_apb_bridge.u_apb_sync.meta_q[0]`), behind an inverter that the scan stage did not look through; fixed in the scan stage (95ff34d), not yet run in a full build |
-| project | levels | the partition's own run is OPEN |
-| layout | drc | failed only on its pending row, which named `top-final-5`'s markers at the pins: the deck passed on 448 of the die's 2,236 windows, and the row is removed |
-
-Against `top-final-5`: hold from -48.6 ps (38 endpoints at FF) to -2.7 ps
-(1), setup at TT from -30.9 ps to +4.0 ps, slew pins at SS from 582 to
-287, router markers from 105 (145 at sign-off) to 4, the DRC at the pins
-passes, LVS keeps two shorts but at the first pin of each row alone
-(`top-final-5`: six AXI pins joined to the supplies), and the
-port-register skew (580 registers over 50 ps from the mean) now passes.
-Setup at SS is 39.9 ps worse, on input paths that had 315 ps to spare
-before the hold repair put two HB3 cells (534 ps at SS) on them: the
-repair checks setup against the worst slack of the design, which its
-scaled estimate already put at -470.9 ps elsewhere, so it may take any
-path down to that. Passing in the same run: lock, size, structure,
-design, equivalence, bench, coverage (99.3% of lines, 98.6% of branches),
-gate-level simulation, placement, power (234.3 mW at TT), grid,
-parasitics, corners, macros, RTL match, mutants, exceptions, constraints,
-SDC, IR drop (0.55% against 2.25%) and goals.
-
-`top-final-5` (views of `part-final-7`, old clock tree,
-`runs/top-route-9.rst`) was SIGNOFF FAIL with 21 checks passed: setup
--224.8 ps (254 endpoints), hold -48.6 ps, 582 slew pins, port skew
-123.5 ps, 145 router markers, two LVS shorts and DRC at 19 places at the
-pins.
 
 ![routed top (`top-final-9`), eight partitions around the spine](runs/hpe_top_final.png)
 
@@ -314,34 +138,7 @@ checks were last run on `part-final-7` with `top-final-5`, and passed.
 
 **Flat timing** on `part-final-9` and `top-final-9` fails on setup at SS
 (-93.5 ps inside `u_part4`) and on hold at FF (-0.8 ps in the top), as
-listed under "Open items" and in `runs/top-final-9.rst`. The table below
-is the earlier run (`make check-flat` on the netlists and SPEF of
-`part-final-9` and `top-final-7`, 47 minutes beside the top's sign-off):
-it fails, on the top's own paths and inside `u_part0` and `u_part4`.
-Figures in ps, flat against the level alone:
-
-| corner, mode | setup WNS | hold WNS | hold inside the partitions | clock skew over all 69,680 registers and 72 SRAMs |
-|---|---|---|---|---|
-| SS func | -224.9 flat, -224.1 top alone | -33.5 flat, +5.3 top alone | +30.0 against +14.6 alone | 191.7 (546.1 to 737.8) |
-| SS shift | +213.8 | -33.5 | +30.0 | 191.7 |
-| TT func | +63.2 flat, +62.9 top alone | -28.0 flat, -1.9 top alone | +17.2 against +11.4 alone | 157.2 |
-| TT shift | +264.8 | -28.0 | +17.2 | 157.2 |
-| FF func | +121.1 flat, +112.5 top alone | -27.2 flat, -16.1 top alone | +10.5 against +7.3 alone | 140.7 |
-| FF shift | +292.6 | -27.2 | +10.5 | 140.7 |
-
-At SS in func, setup inside `u_part0` and `u_part4` (column 0) is -124.8
-and -97.2 ps flat, -54.5 ps in `u_part3` and -14.0 ps in the five others,
-against -34.8 ps alone (`top-final-6`: -58.3 and -78.3 ps): the worst path
-runs from `u_broadcast.bc_radix[19]` into `u_part0`'s intake rows, and the
-partitions of column 0 are clocked about 58 ps before the top's mean
-arrival. The worst hold flat is a stream input (`s_axis_tdata[450]` into
-`u_stream_in.beat_data[450]`, -33.5 ps at SS): the register at the mean
-clock arrival, from which the input budgets count, is 39.4 ps earlier flat
-(596.0 ps) than at the top alone (635.4 ps), since the mean then includes
-the partitions' registers, and the 25 ps lead of the input registers
-covers less than that. The clock skew over all registers rose from
-129.6 ps (`top-final-6`) to 191.7 ps at SS.
-The full table is in `build/flat/run/summary.txt`.
+listed under "Open items" and in `runs/top-final-9.rst`. Earlier flat runs are in the run records.
 
 ## Tools
 
