@@ -145,9 +145,12 @@ $(PART)/eco.stamp: FORCE $(PART)/route.odb
 	$(call update_stamp,$(PART)/route.odb flow/hpe_part/extract.tcl flow/hpe_part/eco.tcl flow/eco_nets.tcl flow/hpe_part/clock_cells.tcl $(PART_SESSION),$(NUM_CORES) eco $(PART_ECO))
 
 # Extraction runs in a session of its own, since it drops the router's patches. The
-# ECO runs twice, each round on the extraction of the one before.
-$(PART)/eco.odb: $(PART)/eco.stamp
+# ECO runs twice, each round on the extraction of the one before. The routed block's
+# extraction also gives the views that the top is built on.
+$(PART)/route.spef: $(PART)/route.odb
 	$(PART_ENV) EXTRACT_STAGE=route $(OPENROAD) -log $(PART)/extract.log flow/hpe_part/extract.tcl
+
+$(PART)/eco.odb: $(PART)/eco.stamp $(PART)/route.spef
 	$(PART_ENV) NUM_CORES=$(NUM_CORES) PART_ECO=$(PART_ECO) ECO_FROM=route ECO_TO=eco1 $(OPENROAD) -log $(PART)/eco1.log flow/hpe_part/eco.tcl
 	$(PART_ENV) EXTRACT_STAGE=eco1 $(OPENROAD) -log $(PART)/extract_eco1.log flow/hpe_part/extract.tcl
 	$(PART_ENV) NUM_CORES=$(NUM_CORES) PART_ECO=$(PART_ECO) ECO_FROM=eco1 ECO_TO=eco $(OPENROAD) -log $(PART)/eco.log flow/hpe_part/eco.tcl

@@ -37,39 +37,49 @@ endef
 FORCE:
 
 # PARTITION VIEWS
-# The views follow the furthest stage of the partition that is not older than
+# Each set follows the furthest stage of the partition that is not older than
 # its netlist, so a database left from an earlier netlist is never used. Until
 # the partition is placed they are an estimate from its floorplan database.
-PART_DB ?= $(shell for stage in final route cts place floorplan; do \
+# The top's stages read the set that stops at the routed partition, timed on
+# its own extraction (ROUTED_VIEWS), so that the top is built while the
+# partition's ECO runs. The ECO on the routed top, sign-off, flat timing and the
+# hand-off read the set of the final partition (PART_VIEWS).
+part_database = $(shell for stage in $(1); do \
   db=$(PART_BUILD)/$$stage.odb; \
   if [ -f $$db ] && ! [ $$db -ot $(PART_BUILD)/synth.v ]; then echo $$db; break; fi; done)
+PART_DB ?= $(call part_database,final route cts place floorplan)
 PART_SPEF ?= $(wildcard $(PART_BUILD)/final.spef)
+ROUTED_VIEWS := $(PART_BUILD)/views_routed
+ROUTED_DB ?= $(call part_database,route cts place floorplan)
+ROUTED_SPEF ?= $(if $(filter %/route.odb,$(ROUTED_DB)),$(PART_BUILD)/route.spef)
 
-VIEW_ENV = PLATFORM_DIR=$(ASAP7_DIR) PART_DB=$(PART_DB) PART_SDC=$(PART_SDC) \
-  PART_SPEF=$(PART_SPEF) VIEWS_DIR=$(PART_VIEWS) SIGNOFF_MODE=func
-
+# $(1) folder, $(2) database, $(3) SPEF
 # The partition's database is hashed here but is no prerequisite, so the top
-# never starts the partition's own stages.
-$(PART_VIEWS)/views.stamp: $(PART_SDC) flow/hpe_part/views.tcl $(TOP_MEMORY_LIBS) FORCE
-	@test -n "$(PART_DB)" || { echo "views-part: no partition database under $(PART_BUILD)"; exit 1; }
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) $(PART_DB) $(PART_SPEF) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# never starts the partition's own stages. The routed set's SPEF is one.
+define part_views
+$(1)/views.stamp: $(PART_SDC) flow/hpe_part/views.tcl $(TOP_MEMORY_LIBS) $(filter %/route.spef,$(3)) FORCE
+	@test -n "$(2)" || { echo "views-part: no partition database under $(PART_BUILD)"; exit 1; }
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) $(2) $(3) | sort -u -k2 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(PART_VIEWS)/hpe_part_slow.lib: $(PART_VIEWS)/views.stamp
-	@mkdir -p $(PART_VIEWS)/logs
-	$(VIEW_ENV) VIEW_CORNER=slow LIB_FILES="$(SLOW_LIBS) $(TOP_MEMORY_LIBS)" \
-	  openroad -no_init -threads $(TOP_THREADS) -exit flow/hpe_part/views.tcl \
-	  > $(PART_VIEWS)/logs/views_slow.log 2>&1 || { tail -20 $(PART_VIEWS)/logs/views_slow.log; exit 1; }
-	$(VIEW_ENV) VIEW_CORNER=fast LIB_FILES="$(FAST_LIBS) $(TOP_MEMORY_LIBS)" \
-	  openroad -no_init -threads $(TOP_THREADS) -exit flow/hpe_part/views.tcl \
-	  > $(PART_VIEWS)/logs/views_fast.log 2>&1 || { tail -20 $(PART_VIEWS)/logs/views_fast.log; exit 1; }
-	$(VIEW_ENV) VIEW_CORNER=typical LIB_FILES="$(TYPICAL_LIBS) $(TOP_MEMORY_LIBS)" \
-	  openroad -no_init -threads $(TOP_THREADS) -exit flow/hpe_part/views.tcl \
-	  > $(PART_VIEWS)/logs/views_typical.log 2>&1 || { tail -20 $(PART_VIEWS)/logs/views_typical.log; exit 1; }
-	@grep -h "^views:" $(PART_VIEWS)/logs/views_*.log
+$(1)/hpe_part_slow.lib: $(1)/views.stamp
+	@mkdir -p $(1)/logs
+	$(foreach corner,slow fast typical,$$(VIEW_ENV) PART_DB=$(2) PART_SPEF=$(3) VIEWS_DIR=$(1) VIEW_CORNER=$(corner) \
+	  LIB_FILES="$$($(call corner_libs,$(corner))) $$(TOP_MEMORY_LIBS)" \
+	  openroad -no_init -threads $$(TOP_THREADS) -exit flow/hpe_part/views.tcl \
+	  > $(1)/logs/views_$(corner).log 2>&1 || { tail -20 $(1)/logs/views_$(corner).log; exit 1; }
+	)
+	@grep -h "^views:" $(1)/logs/views_*.log
 
-$(PART_VIEWS)/hpe_part_fast.lib $(PART_VIEWS)/hpe_part_typical.lib $(PART_VIEWS)/hpe_part.lef: $(PART_VIEWS)/hpe_part_slow.lib
+$(1)/hpe_part_fast.lib $(1)/hpe_part_typical.lib $(1)/hpe_part.lef: $(1)/hpe_part_slow.lib
+endef
+
+corner_libs = $(if $(filter slow,$(1)),SLOW_LIBS,$(if $(filter fast,$(1)),FAST_LIBS,TYPICAL_LIBS))
+VIEW_ENV = PLATFORM_DIR=$(ASAP7_DIR) PART_SDC=$(PART_SDC) SIGNOFF_MODE=func
+
+$(eval $(call part_views,$(PART_VIEWS),$(PART_DB),$(PART_SPEF)))
+$(eval $(call part_views,$(ROUTED_VIEWS),$(ROUTED_DB),$(ROUTED_SPEF)))
 
 .PHONY: views-part
 views-part: $(PART_VIEWS)/hpe_part_slow.lib
@@ -95,16 +105,16 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 synth-top: $(TOP_BUILD)/synth.v
 
 # OPENROAD STAGES
-TOP_ENV = PLATFORM_DIR=$(ASAP7_DIR) TOP_BUILD=$(TOP_BUILD) PART_VIEWS=$(PART_VIEWS) TOP_ROUTING=$(TOP_FLOW)/routing.tcl \
+TOP_ENV = PLATFORM_DIR=$(ASAP7_DIR) TOP_BUILD=$(TOP_BUILD) PART_VIEWS=$(ROUTED_VIEWS) TOP_ROUTING=$(TOP_FLOW)/routing.tcl \
   SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TOP_SDC=constraints/hpe_top.sdc \
   SIGNOFF_MODE=func
 
 # $(1) stage, $(2) extra inputs, $(3) corners if not both
-# Every stage reads the partition's timing views (common.tcl), so they are
-# inputs of every stage.
+# Every stage reads the routed partition's timing views (common.tcl), so they
+# are inputs of every stage.
 define top_stage
 $(TOP_BUILD)/$(1).stamp: $(TOP_FLOW)/$(1).tcl $(TOP_FLOW)/common.tcl constraints/hpe_top.sdc \
-  $(PART_VIEWS)/hpe_part_slow.lib $(PART_VIEWS)/hpe_part_fast.lib $(2) FORCE
+  $(ROUTED_VIEWS)/hpe_part_slow.lib $(ROUTED_VIEWS)/hpe_part_fast.lib $(2) FORCE
 	$$(call write_stamp,$(1)$(if $(3), $(3)))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp
@@ -117,7 +127,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp
 	  || { echo "hpe_top: the partition views do not match the netlist, run views-part"; rm $$@; exit 1; }
 endef
 
-$(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v $(PART_VIEWS)/hpe_part.lef $(PART_VIEWS)/hpe_part_slow.lib $(PART_VIEWS)/hpe_part_fast.lib))
+$(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v $(ROUTED_VIEWS)/hpe_part.lef))
 $(eval $(call top_stage,pdn,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call top_stage,scan,$(TOP_BUILD)/pdn.odb))
 $(eval $(call top_stage,place,$(TOP_BUILD)/scan.odb))
@@ -131,7 +141,8 @@ $(eval $(call top_stage,route,$(TOP_BUILD)/ghold.odb $(TOP_FLOW)/routing.tcl $(T
 # ECO
 # Two rounds on the routed top (eco.tcl), each in a session of one corner,
 # on the extracted wires and the views of the partition's final database
-# (ECO_VIEWS, the same as PART_VIEWS unless named): port registers on the
+# (ECO_VIEWS, the same as PART_VIEWS unless named, where the stages before it
+# read ROUTED_VIEWS): port registers on the
 # routed clock, slew and setup at the slow corner (route to eco1), then hold
 # at the fast corner (eco1 to eco).
 # Extraction runs in a session of its own, since it drops the router's

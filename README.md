@@ -158,7 +158,7 @@ runs again when the content of its inputs changes.
 | `make place-part` | `hpe_part` through synthesis, floorplan, power grid, scan and placement |
 | `make cts-part`, `groute-part`, `route-part` | the partition's clock tree, global route and detailed route |
 | `make eco-part`, `final-part` | extraction and two ECO rounds, each on the extraction of its input, with repair, sizing of slew drivers on the SPEF and rerouting of the changed nets (`PART_ECO=0` only takes the supply shapes at router markers out), final database, SPEF, GDS and picture |
-| `make views-part` | the partition's LEF abstract, Liberty (slow, typical, fast, one corner per run) and netlist for the top |
+| `make views-part` | the final partition's LEF abstract, Liberty (slow, typical, fast, one corner per run) and netlist, which the top's ECO, sign-off, flat timing and the hand-off read; the top's stages read the same views of the routed partition on its own extraction (`build/hpe_part/views_routed`, built when a top stage needs them), so that the top can be built while the partition's ECO runs |
 | `make place-top`, `cts-top`, `route-top`, `final-top` | `hpe_top` through placement, the column clock trunk and hold, column balance on the global route, global route with repair (weak drivers of nets over 60 um buffered first), hold repair at global route on the fast corner, detailed route, extraction, the ECO on the routed top in two rounds (port registers on the routed clock, slew and setup at SS, then hold at FF; `TOP_ECO=0`, the default, keeps the route, since its detailed route did not converge in `top-eco-2`), final database and GDS |
 | `build/hpe_top/reports/STAGE_CORNER_skew.rpt` | the clock skew of every register pair across a partition pin at one corner (`flow/hpe_top/skew.tcl`, placement estimates) |
 | `make check-floorplan-part` | the partition against the floorplan and scan targets (utilization window 52 to 60%, aspect at most 1.5) |
