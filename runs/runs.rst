@@ -161,6 +161,10 @@ top-ghold-11   348c30c hpe_top   global route  -80.8   -1,919   +9.9   17       
 top-route-12   348c30c hpe_top   detail route  --      --       --     --         0     85% of die      top-final-9.rst
 top-final-9    348c30c hpe_top   sign-off      -83.9   -4,683   -0.6   --         0     85% of die      top-final-9.rst
 top-eco-4      348c30c hpe_top   ECO, stopped  -68.4   -607     --     --         --    85% of die      top-final-9.rst
+part-place-11  109b372 hpe_part  placement     -2.8    -2.8     -10.9  not run    --    53.6% of core   part-route-9.rst
+part-cts-13    109b372 hpe_part  clock tree    -0.1    -0.1     +7.7   not run    --    55.7% of core   part-route-9.rst
+part-groute-18 109b372 hpe_part  global route  -23.9   -1,220   +7.5   0          --    56.4% of core   part-route-9.rst
+part-route-9   109b372 hpe_part  detail route  -1.9    --       -0.4   --         10    56.4% of core   part-route-9.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 429.3 um
@@ -311,3 +315,8 @@ tree row gives the hold stage's reports at SS and FF, and the setup of
 ``top-route-12``, in a scratch folder at 3 threads; its setup is that of
 its repair on the new nets' placement estimates, and it was stopped in its
 detailed route.
+The ``part-place-11`` to ``part-route-9`` rows are ``make final-part`` from
+an empty build folder with the intake tree in the flow
+(``PART_INTAKE_TREE=2``) at 12 threads. The setup and hold of
+``part-route-9`` are the ECO stage's first lines on the routed block's
+extraction, with both corners loaded.

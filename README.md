@@ -12,23 +12,21 @@ level (the spine, `hpe_top`) and eight copies of one hardened partition
 
 ![routed partition (`part-final-9`), nine SRAMs below the logic](runs/hpe_part_final.png)
 
-**Status: not signed off.** Both levels have been taken through the whole
-flow to a GDS, and `signoff` has run on each in `func` and `shift`, with
-every open or failing item in `signoff/pending` and under "Sign-off results"
-below. The partition's latest run (`part-final-9`, the ECO in two rounds
-and the open net it left routed again) is SIGNOFF OPEN: it meets hold at
-every corner, has 2 slew pins at FF (0.8 ps over) and misses setup by
-34.8 ps (49 endpoints at the intake inputs). The top's latest run
-(`top-final-9`, the interface bands at half density and a placement target
-of 0.5, on the views of `part-final-9`) is SIGNOFF OPEN: setup -83.9 ps at
-SS (200 endpoints, met at TT and FF), hold -0.6 ps at FF (1 endpoint), 63
-slew pins and 1 capacitance pin at SS, and 454 port registers more than
-50 ps from the mean arrival at SS (1 at TT, none at FF). Routing (no router
-marker), LVS, DRC, IR drop and clock-domain crossings pass. Its setup at SS
-is 163.3 ps better than that of `top-final-8` (-247.2 ps) and 140.2 ps
-better than the best before (`top-final-7`, -224.1 ps), with more endpoints
-missing by less (TNS -4.68 against -3.53 ns). What is open is
-listed under "Open items".
+**Status: not signed off.** The latest runs signed off on both levels are
+`part-final-9` and `top-final-9`, each SIGNOFF OPEN with every open item in
+`signoff/pending` and under "Sign-off results" below. `part-final-9` misses
+setup by 34.8 ps at the intake inputs and has 2 slew pins at FF (0.8 ps
+over). `top-final-9` misses setup by 83.9 ps at SS (met at TT and FF) and
+hold by 0.6 ps at FF, has 63 slew pins and 1 capacitance pin at SS and 454
+port registers more than 50 ps from the mean arrival at SS; routing, LVS,
+DRC, IR drop and crossings pass. `top-final-9` was built from the RTL before
+the register decode was mended (83b65e9). The layout run of the current RTL,
+with the intake tree in the partition flow, was started and has not reached
+sign-off (`runs/part-route-9.rst`): its routed partition reads -1.9 ps at
+SS in the flow's own timing, against -101.7 ps for the route of
+`part-final-9`. The rate with two rows per partition and beat misses the
+4.0 rows per cycle target on two stream kinds. What is open is listed under
+"Open items".
 
 ## RTL freeze
 
@@ -224,6 +222,13 @@ The whole bench also gave the same port trace with and without it.
   exactly to their limit (specification, Rate, Pointers in step). No change
   to the architecture has been made for it. Both goals are in
   `signoff/pending`.
+- Layout of the current RTL: the register decode was mended at 83b65e9,
+  and both levels are to be laid out and signed off again on it. That run
+  was started from an empty build folder (`runs/part-route-9.rst`). The
+  partition reached its ECO and the top its stages on the routed
+  partition's views; neither reached sign-off, and no flat timing, scan
+  check or hand-off was made on them. Until then the latest sign-off of the
+  top is of the RTL before the mend.
 - Top setup at SS: -83.9 ps in `top-final-9` (200 endpoints, TNS
   -4.68 ns), the best so far; met at TT and FF. The failing paths are AXI
   write entries and `m_axi_wready` into the AXI lane select; output
@@ -263,12 +268,13 @@ The whole bench also gave the same port trace with and without it.
   `runs/part-intake-region.rst`) moved the long wire onto the lane-select
   nets, so the pin-to-D delay did not fall. A third attempt, a buffer per
   band segment on each lane select with delay cells as the data input port
-  buffers (`part-groute-17`, `runs/part-intake-tree.rst`, off in the flow as
-  `PART_INTAKE_TREE=0`), met setup at the global route (+39.5 ps at the
-  intake, pin-to-D 313.5 against 330.6 ps, no hold cell on a `bc_*` pin);
-  it is not routed, and hold at FF after its repair is -4.5 ps on SRAM
-  write data. About 42 ps of its intake slack comes from the earlier
-  reference register of that build, not from the tree.
+  buffers (`runs/part-intake-tree.rst`), is now in the flow
+  (`PART_INTAKE_TREE=2`). Its first full build (`runs/part-route-9.rst`)
+  routed with the intake at +24.4 ps at SS on the block's own extraction,
+  and four endpoints inside the block (line FIFO and row buffer) at up to
+  -15.0 ps, before the ECO. It has not been signed off. Its detailed route
+  took 2 h 21 min against 69 minutes without the tree, and where the
+  router's first-pass violations lay was not read.
 - Hand-off timing model of the top (`make handoff` on `top-final-9`): at
   FF its `clk` latency gives a maximum of 194.0 ps below its own minimum
   of 304.5 ps, and at TT the maximum fall is below the minimum; flat
