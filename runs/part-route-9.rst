@@ -7,7 +7,7 @@ final-part`` from an empty build folder with ``PART_INTAKE_TREE=2`` and
 from ``top-place-13`` on, ``make route-top`` at 12 threads on the RTL of
 commit 83b65e9 (register decode refuses an address with ``paddr[1:0]`` not
 zero), on the views of the routed partition (commit 66a5550). The layout run
-did not reach sign-off in the session's time. What was run and what was not
+had not reached sign-off when this record was written. What was run and what was not
 is listed at the end.
 
 Partition
@@ -70,3 +70,41 @@ The ECO's first round::
     eco: 11 nets at router markers, 40 supply via shapes taken out
     eco: 137 cells new or changed, 238 nets to route again
     route_eco: attempt 1 stopped on 1 pins without access, 5 nets lose their wires
+
+The first round's detailed route stopped twice on DRT-1231, each time on a
+scan-enable pin that the ECO had not touched
+(``u_line_fifo.gen_entry[1].word[287]`` SE, then
+``u_skid.gen_row[5].row[92]`` SE), and each attempt passed over the whole
+block (about 2,000 violations in its first pass, 20 minutes). ``route_eco``
+takes the wires off that cell's nets and runs the route again, up to five
+times. The third attempt was still running when this record was written, so
+``part-eco-7``, the second round, the reconnect stage, the final database,
+the views of the final partition and its sign-off were not reached.
+
+Top
+---
+
+``make route-top`` at 12 threads on the views of ``part-route-9``
+(``build/hpe_part/views_routed``, from ``route.odb`` with ``route.spef``),
+beside the partition's ECO, started once the routed partition's extraction
+was written, on a synthesis of the RTL of 83b65e9. Stage times: floorplan 25 s, power grid 193 s, scan 127 s,
+placement 131 s, clock tree 473 s, hold 82 s, column balance 1,730 s
+(14 minutes in ``top-final-9``, which ran alone). The floorplan stage
+printed the specification's spine::
+
+    floorplan: 25.68 tracks per um, spine 65.88 um (244 rows)
+
+The global route stage was running when this record was written. The top was not
+routed or signed off on this RTL.
+
+An earlier start of the same stages on views of ``part-groute-18`` (placement
+parasitics) was stopped at the column balance once the partition was routed,
+and is not recorded as a run.
+
+Not run
+-------
+
+- Sign-off of either level, flat timing, ``check-scan-top``,
+  ``check-slvt``, ``check-channels`` and the hand-off on this RTL.
+- The cause of the detailed route's 2 h 21 min and of the ECO's pins without
+  access; the router's first-pass violations were not located.

@@ -330,6 +330,11 @@ The whole bench also gave the same port trace with and without it.
   stages took 1 h 39 min from the floorplan to the routed top on 12
   threads (balance 14 minutes, global route 32, hold repair at the global
   route 14, detailed route 32), and its sign-off 53 minutes at `-j 12`.
+  With the intake tree (`runs/part-route-9.rst`, 12 threads) the partition
+  took 3 h 30 min from synthesis to its routed database, 2 h 21 min of it
+  in the detailed route, and the ECO's first round restarted its detailed
+  route on DRT-1231 at 20 minutes an attempt. The top's stages now start
+  from the routed partition's views and run beside the partition's ECO.
 - Flat timing on `part-final-9` and `top-final-9` (`make check-flat`)
   fails on setup at SS (-84.6 ps at the top's endpoints, -93.5 ps inside
   `u_part4` and -83.8 ps inside `u_part0`, -14.0 ps in the other six,
