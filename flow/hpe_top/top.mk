@@ -53,11 +53,12 @@ ROUTED_VIEWS := $(PART_BUILD)/views_routed
 ROUTED_DB ?= $(call part_database,route cts place floorplan)
 ROUTED_SPEF ?= $(if $(filter %/route.odb,$(ROUTED_DB)),$(PART_BUILD)/route.spef)
 
-# $(1) folder, $(2) database, $(3) SPEF
-# The partition's database is hashed here but is no prerequisite, so the top
-# never starts the partition's own stages. The routed set's SPEF is one.
+# $(1) folder, $(2) database, $(3) SPEF, each passed as $$(NAME), so that the
+# database is found when the recipe runs, after the partition stages of the same
+# make. The partition's database is hashed here but is no prerequisite, so the
+# top never starts the partition's own stages. The routed set's SPEF is one.
 define part_views
-$(1)/views.stamp: $(PART_SDC) flow/hpe_part/views.tcl $(TOP_MEMORY_LIBS) $(filter %/route.spef,$(3)) FORCE
+$(1)/views.stamp: $(PART_SDC) flow/hpe_part/views.tcl $(TOP_MEMORY_LIBS) $$(filter %/route.spef,$(3)) FORCE
 	@test -n "$(2)" || { echo "views-part: no partition database under $(PART_BUILD)"; exit 1; }
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) $(2) $(3) | sort -u -k2 > $$@.new
@@ -78,8 +79,8 @@ endef
 corner_libs = $(if $(filter slow,$(1)),SLOW_LIBS,$(if $(filter fast,$(1)),FAST_LIBS,TYPICAL_LIBS))
 VIEW_ENV = PLATFORM_DIR=$(ASAP7_DIR) PART_SDC=$(PART_SDC) SIGNOFF_MODE=func
 
-$(eval $(call part_views,$(PART_VIEWS),$(PART_DB),$(PART_SPEF)))
-$(eval $(call part_views,$(ROUTED_VIEWS),$(ROUTED_DB),$(ROUTED_SPEF)))
+$(eval $(call part_views,$(PART_VIEWS),$$(PART_DB),$$(PART_SPEF)))
+$(eval $(call part_views,$(ROUTED_VIEWS),$$(ROUTED_DB),$$(ROUTED_SPEF)))
 
 .PHONY: views-part
 views-part: $(PART_VIEWS)/hpe_part_slow.lib
