@@ -139,7 +139,10 @@ eco-part: $(PART)/eco.odb
 # again (part-final-5: 185 nets, no marker left after its seventh round, 64 slew misses
 # down to one). PART_ECO=0 only takes out the supply shapes at router markers. On
 # part-route-4 the ECO's detailed route had stopped with DRT-1231.
-PART_ECO ?= 1
+# PART_ECO=vt repairs by swaps between LVT and SLVT twins alone and routes nothing:
+# with the intake tree, each detailed route pass of the full ECO went over the whole
+# block at about 26 minutes (part-route-9), against 2 h 21 min for the first route.
+PART_ECO ?= vt
 
 $(PART)/eco.stamp: FORCE $(PART)/route.odb
 	$(call update_stamp,$(PART)/route.odb flow/hpe_part/extract.tcl flow/hpe_part/eco.tcl flow/eco_nets.tcl flow/hpe_part/clock_cells.tcl $(PART_SESSION),$(NUM_CORES) eco $(PART_ECO))

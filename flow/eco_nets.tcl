@@ -196,3 +196,166 @@ proc size_slew_drivers {} {
   }
   return $swapped
 }
+
+# VT SWAPS
+# An LVT cell and its SLVT twin have the same outline, and the same pin and
+# obstruction shapes on every metal: their LEF macros differ only in the implant
+# layers. A swap between them keeps every wire, so it needs no routing.
+proc vt_twin {cell_name to} {
+  if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $cell_name -> base vt] || $vt eq $to} {
+    return ""
+  }
+  set twin [get_lib_cells -quiet */${base}_ASAP7_75t_$to]
+  if {[llength $twin] == 0} {
+    return ""
+  }
+  return [get_name [lindex $twin 0]]
+}
+
+# Cells that drive the data pins of a path, launching register included, by
+# name. The path's pins run from its endpoint back to its start and then on
+# through the clock tree: they are read up to the launching register's clock
+# pin, so that clock tree cells stay as they are (in the first try of the
+# stage, hold swaps took five of the tree's delay buffers). Clock gates stay too.
+proc path_drivers {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin is_register_clock]} break
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [get_property $pin is_port]} continue
+    set name [get_full_name $inst]
+    if {[string match clkbuf_* $name] || [string match clkload* $name]} continue
+    if {[string match ICG* [get_name [get_lib_cells -of_objects $inst]]]} continue
+    lappend cells $name
+  }
+  return $cells
+}
+
+# Paths as plain values: endpoint pin name, slack in ps and driver names. A path
+# end that the timer returns is freed once a swap changes the netlist, so every
+# path is read out before the first swap (reading one afterwards crashed).
+proc paths_below {delay scene margin} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+    lappend paths [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]] [path_drivers $path_end]]
+  }
+  return $paths
+}
+
+proc cell_by_name {name} {
+  return [get_cells [string map {[ \\[ ] \\]} $name]]
+}
+
+proc pin_by_name {name} {
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+proc worst_slack_through {pin scene delay} {
+  set ends [find_timing_paths -through $pin -path_delay $delay -scenes $scene -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e30
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# Setup: every LVT cell on a path whose slow-corner slack is under the margin
+# (ps) becomes SLVT, worst path first, until no such path has an LVT cell left
+# or max_swaps is reached. Returns a dict of swapped cell names.
+proc swap_vt_setup {margin max_swaps} {
+  set swapped {}
+  set stuck {}
+  set progress 1
+  while {$progress && [dict size $swapped] < $max_swaps} {
+    set progress 0
+    foreach path [paths_below max slow $margin] {
+      lassign $path end slack drivers
+      if {[dict exists $stuck $end]} continue
+      # An earlier swap in this list may have met this path already.
+      if {[get_property [pin_by_name $end] slack_max] >= $margin} continue
+      set count 0
+      foreach name $drivers {
+        set inst [cell_by_name $name]
+        set twin [vt_twin [get_name [get_lib_cells -of_objects $inst]] SL]
+        if {$twin eq ""} continue
+        replace_cell $inst $twin
+        dict set swapped $name SL
+        incr count
+      }
+      if {$count == 0} {
+        dict set stuck $end 1
+      } else {
+        puts "swap_vt_setup: $end at [format %.1f $slack] ps, $count cells"
+        set progress 1
+      }
+    }
+  }
+  return $swapped
+}
+
+# Hold: on a path whose fast-corner hold slack is under hold_margin, each SLVT
+# cell goes back to LVT unless that leaves its slow-corner setup slack under
+# setup_margin. Returns a dict of swapped cell names.
+proc swap_vt_hold {hold_margin setup_margin} {
+  set swapped {}
+  foreach path [paths_below min fast $hold_margin] {
+    lassign $path end slack drivers
+    foreach name $drivers {
+      set inst [cell_by_name $name]
+      set cell [get_name [get_lib_cells -of_objects $inst]]
+      set twin [vt_twin $cell L]
+      if {$twin eq ""} continue
+      replace_cell $inst $twin
+      set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+      if {[worst_slack_through $output slow max] < $setup_margin} {
+        replace_cell $inst $cell
+        continue
+      }
+      puts "swap_vt_hold: $end, $name $cell to $twin"
+      dict set swapped $name L
+    }
+  }
+  return $swapped
+}
+
+# Slew: the driver of each pin over its limit becomes SLVT.
+proc swap_vt_slew {} {
+  set swapped {}
+  foreach name [slew_violators] {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [get_cells -of_objects $driver]
+    set cell [get_name [get_lib_cells -of_objects $inst]]
+    set twin [vt_twin $cell SL]
+    if {$twin eq ""} continue
+    puts "swap_vt_slew: $name, driver [get_full_name $inst] $cell to $twin"
+    replace_cell $inst $twin
+    dict set swapped [get_full_name $inst] SL
+  }
+  return $swapped
+}
+
+# Cells that changed between two states of the netlist, where every change
+# must be a swap between Vt twins in place: same pins, same nets, same
+# location, same cell apart from the Vt. Anything else stops the stage.
+proc vt_swap_changes {old_pins old_cells} {
+  set new_cells [cell_states]
+  if {[dict size $old_cells] != [dict size $new_cells] || $old_pins ne [net_pins]} {
+    error "eco: the Vt swaps changed the netlist"
+  }
+  set changed 0
+  foreach name [dict keys $new_cells] {
+    set old [dict get $old_cells $name]
+    set now [dict get $new_cells $name]
+    if {[lrange $old 1 end] ne [lrange $now 1 end]
+        || [regsub {_ASAP7_75t_S?L$} [lindex $old 0] ""] ne [regsub {_ASAP7_75t_S?L$} [lindex $now 0] ""]} {
+      error "eco: $name changed beyond a Vt swap ($old to $now)"
+    }
+    if {$old ne $now} {
+      incr changed
+    }
+  }
+  return $changed
+}

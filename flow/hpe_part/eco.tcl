@@ -43,6 +43,7 @@ if {[file exists $marker_file]} {
 }
 set sources {}
 set supply_vias {}
+set signal_markers 0
 foreach line [split $marker_text "\n"] {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
         foreach source $sources {
@@ -58,6 +59,9 @@ foreach line [split $marker_text "\n"] {
         # marker touches (vias and their pads) are taken out and the signal is routed again.
         set dbu [$block getDbUnitsPerMicron]
         set grow 0.05
+        if {![regexp {net:(VDD|VSS)\M} $sources]} {
+            incr signal_markers
+        }
         foreach source $sources {
             if {![regexp {^net:(VDD|VSS)$} $source -> supply]} continue
             foreach swire [[$block findNet $supply] getSWires] {
@@ -93,9 +97,34 @@ set timing_repair [expr {[lindex $before 0] < 20 || [lindex $before 2] < 6}]
 # One buffer at the port makes everything after it common.
 set clock_port [$block findBTerm clk]
 set clock_port_loads [llength [[$clock_port getNet] getITerms]]
-set eco_enabled [expr {$::env(PART_ECO) ne "0"}]
-if {!$eco_enabled} {
+# PART_ECO=vt repairs by Vt swaps alone (flow/eco_nets.tcl), which keep every
+# wire: no cell is added, moved or resized and no net is routed again. It adds
+# no clock port buffer, and a marker that no supply shape explains stops it.
+set eco_mode $::env(PART_ECO)
+set eco_enabled [expr {$eco_mode eq "1"}]
+if {$eco_mode eq "0"} {
     puts "eco: PART_ECO=0, no timing repair, clock port buffer or rerouting"
+} elseif {$eco_mode eq "vt"} {
+    if {$signal_markers > 0} {
+        error "eco: $signal_markers router markers between signal nets need a route, which PART_ECO=vt does not run"
+    }
+    set old_pins [net_pins]
+    set old_cells [cell_states]
+    set_cell_rules
+    # The first tries of this branch on part-route-9's routed block crashed three
+    # times (an assertion in the timing graph, then segmentation faults), twice at
+    # 12 threads and once at one, each after the slew swaps, while reading path ends
+    # that an earlier swap had freed; paths_below now reads them out first. The
+    # swaps run on one thread, and more threads were not tried again.
+    set_thread_count 1
+    set slew_swaps [swap_vt_slew]
+    # Margins as in the repair below: setup 20 ps, hold 11 ps.
+    set setup_swaps [swap_vt_setup 20 4000]
+    set hold_swaps [swap_vt_hold 11 20]
+    set after [slacks]
+    set changed [vt_swap_changes $old_pins $old_cells]
+    puts "eco: Vt swaps, [dict size $slew_swaps] slew drivers, [dict size $setup_swaps] on setup paths, [dict size $hold_swaps] back to LVT on hold paths, $changed cells changed"
+    puts "eco: after the swaps setup [format %.1f [lindex $after 0]] ps (TNS [format %.1f [lindex $after 1]]), hold [format %.1f [lindex $after 2]] ps (TNS [format %.1f [lindex $after 3]])"
 }
 if {$eco_enabled && ($timing_repair || [dict size $marker_nets] > 0 || $clock_port_loads > 1)} {
     # REPAIR
@@ -198,6 +227,10 @@ if {[file exists $drc_file]} {
     set channel [open $drc_file]
     set markers [regexp -all -line {^violation type} [read $channel]]
     close $channel
+}
+# Without a route, the markers left are those that no supply shape explains.
+if {$eco_mode eq "vt"} {
+    set markers $signal_markers
 }
 set report [open [report_file $eco_to.txt] w]
 puts $report "setup_wns_routed_ps [format %.1f [lindex $before 0]]"

@@ -40,7 +40,12 @@ puts [format "eco: %s round on %s at %s, routed %s %.1f ps, %.1f ps in all, %d s
 # margins cover the placement estimates of the new cells' nets.
 set setup_margin 15
 set hold_margin 8
-set eco_enabled [expr {$::env(TOP_ECO) ne "0"}]
+set eco_enabled [expr {$::env(TOP_ECO) ni {0 vt}}]
+# TOP_ECO=vt repairs setup in the setup round by swaps between LVT and SLVT
+# twins alone (flow/eco_nets.tcl), which keep every wire, and routes nothing.
+# The hold round then saves the top unchanged, since it has only the fast
+# corner loaded and could not see what a swap back costs at SS.
+set vt_swaps [expr {$::env(TOP_ECO) eq "vt" && $round eq "setup"}]
 
 # On top-final-9 the clock edits would have padded 454 early port
 # registers with BUFx4 stages, each a new clock net in the bands, where the
@@ -248,8 +253,17 @@ if {$round eq "hold" && [file exists $marker_file]} {
 puts "eco: [dict size $marker_nets] signal nets at router markers of $from"
 
 set repair 0
-if {!$eco_enabled} {
-  puts "eco: TOP_ECO=0, no repair or rerouting"
+if {$vt_swaps} {
+  set old_pins [net_pins]
+  set old_cells [cell_states]
+  # One thread, as in the partition's ECO.
+  set_thread_count 1
+  set slew_swaps [swap_vt_slew]
+  set setup_swaps [swap_vt_setup $setup_margin 4000]
+  set vt_changed [vt_swap_changes $old_pins $old_cells]
+  puts "eco: Vt swaps, [dict size $slew_swaps] slew drivers, [dict size $setup_swaps] on setup paths, $vt_changed cells changed"
+} elseif {!$eco_enabled} {
+  puts "eco: TOP_ECO=$::env(TOP_ECO), no repair or rerouting"
 } elseif {$round eq "setup"} {
   set repair [expr {$wns < $setup_margin || [llength [slew_violators]] > 0
     || ($clock_edits && [llength [routed_clock_edits 50.0 0]] > 0)}]
