@@ -112,9 +112,10 @@ if {$eco_mode eq "0"} {
     set old_cells [cell_states]
     set_cell_rules
     # The first tries of this branch on part-route-9's routed block crashed three
-    # times (an assertion in the timing graph, then segmentation faults), twice at
-    # 12 threads and once at one, each after the slew swaps, while reading path ends
-    # that an earlier swap had freed; paths_below now reads them out first. The
+    # times, twice at 12 threads and once at one: an assertion in the timing graph
+    # once the slew report was printed, then twice a segmentation fault after the
+    # slew swaps, where the setup swaps read path ends that an earlier swap had
+    # freed. paths_below now reads paths out first, and no crash came since. The
     # swaps run on one thread, and more threads were not tried again.
     set_thread_count 1
     set slew_swaps [swap_vt_slew]

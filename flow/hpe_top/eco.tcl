@@ -260,6 +260,23 @@ if {$vt_swaps} {
   set_thread_count 1
   set slew_swaps [swap_vt_slew]
   set setup_swaps [swap_vt_setup $setup_margin 4000]
+  # A path that starts at a partition's output runs back through the
+  # partition's clock pin into the top's tree, where the walk for drivers
+  # may not stop at a register's clock pin. Every swapped cell that drives
+  # a clock net goes back to its LVT cell.
+  set clock_swaps 0
+  foreach name [dict keys [dict merge $slew_swaps $setup_swaps]] {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        replace_cell [cell_by_name $name] [lindex [dict get $old_cells $name] 0]
+        incr clock_swaps
+        break
+      }
+    }
+  }
+  puts "eco: $clock_swaps swapped cells on clock nets taken back"
   set vt_changed [vt_swap_changes $old_pins $old_cells]
   puts "eco: Vt swaps, [dict size $slew_swaps] slew drivers, [dict size $setup_swaps] on setup paths, $vt_changed cells changed"
 } elseif {!$eco_enabled} {

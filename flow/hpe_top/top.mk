@@ -148,9 +148,10 @@ $(eval $(call top_stage,route,$(TOP_BUILD)/ghold.odb $(TOP_FLOW)/routing.tcl $(T
 # at the fast corner (eco1 to eco).
 # Extraction runs in a session of its own, since it drops the router's
 # patches. TOP_ECO=0 saves the routed top through both rounds unchanged;
-# TOP_ECO=vt repairs setup by Vt swaps alone, which route nothing.
+# TOP_ECO=vt repairs setup by Vt swaps alone, which route nothing (not yet
+# run on a routed top, so not the default).
 ECO_VIEWS ?= $(PART_VIEWS)
-TOP_ECO ?= vt
+TOP_ECO ?= 0
 TOP_ECO_CLOCK ?= 1
 
 # $(1) stage to extract
