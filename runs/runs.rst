@@ -165,6 +165,8 @@ part-place-11  109b372 hpe_part  placement     -2.8    -2.8     -10.9  not run  
 part-cts-13    109b372 hpe_part  clock tree    -0.1    -0.1     +7.7   not run    --    55.7% of core   part-route-9.rst
 part-groute-18 109b372 hpe_part  global route  -23.9   -1,220   +7.5   0          --    56.4% of core   part-route-9.rst
 part-route-9   109b372 hpe_part  detail route  -1.9    --       -0.4   --         10    56.4% of core   part-route-9.rst
+part-eco-8     109b372 hpe_part  ECO, Vt swaps -0.5    -0.5     -0.4   --         0     56.4% of core   part-final-10.rst
+part-final-10  109b372 hpe_part  sign-off      -2.2    -3.0     -0.4   --         0     56.4% of core   part-final-10.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 429.3 um
@@ -320,3 +322,8 @@ an empty build folder with the intake tree in the flow
 (``PART_INTAKE_TREE=2``) at 12 threads. The setup and hold of
 ``part-route-9`` are the ECO stage's first lines on the routed block's
 extraction, with both corners loaded.
+``part-eco-8`` is the ECO stage with ``PART_ECO=vt`` (swaps between LVT
+and SLVT twins, no route) on ``route.odb`` of ``part-route-9``, its figures
+the stage's own after the swaps with both corners loaded; its DRC column
+counts the router markers left once the supply via shapes at them were
+taken out. ``part-final-10`` is sign-off of its final database.

@@ -1,0 +1,126 @@
+Partition ECO by Vt swaps, and the partition's sign-off on the mended RTL
+=========================================================================
+
+Runs ``part-eco-8`` and ``part-final-10``: ``make final-part`` from the
+routed database of ``part-route-9`` (``runs/part-route-9.rst``; partition
+RTL of 109b372, intake tree in the flow), with the ECO stage of commit
+399e4a8 (``PART_ECO=vt``) at 12 threads, and ``signoff run
+signoff/hpe_part.toml --record -j 6`` on its final database.
+
+The ECO that was stopped
+------------------------
+
+The full ECO (``PART_ECO=1``, ``part-eco-7``) on the same routed block had
+changed 137 cells and 238 nets in its first round, and its detailed route
+had stopped twice on DRT-1231. Its third attempt, stopped by the end of the
+earlier session, had passed over the whole block twice, at about 26 minutes
+a pass, with 3,782 and then 2,621 violations::
+
+    [INFO DRT-0199]   Number of violations = 3782.
+    [INFO DRT-0267] cpu time = 04:44:02, elapsed time = 00:26:27, memory = 20024.65 (MB), peak = 23399.76 (MB)
+
+Ten passes of that kind, in two rounds, would have taken longer than the
+first route. A trial in a scratch folder with every other net's wires set
+FIXED and one net's wires taken away still passed over the whole block (10%
+of the first pass in 3.5 minutes at 4 threads, 185 violations at 30%), and
+was stopped.
+
+Vt swaps
+--------
+
+An LVT cell and its SLVT twin have the same LEF macro but for the implant
+layers (``LVTN``/``LVTP`` against ``SLVTN``/``SLVTP``), so a swap between them
+keeps every wire. The stage now swaps, on the routed block's extraction with
+both corners loaded (``flow/eco_nets.tcl``):
+
+- the driver of each pin over the slew limit to SLVT;
+- every LVT cell that drives a data pin of a path under 20 ps of setup slack
+  at SS to SLVT, worst path first, clock tree cells and clock gates left as
+  they are;
+- SLVT cells on paths under 11 ps of hold slack at FF back to LVT, where
+  setup at SS keeps 20 ps.
+
+It then checks that no cell was added, moved or changed beyond its Vt, and
+that every net keeps its pins. The first round::
+
+    eco: routed setup -1.9 ps, hold -0.4 ps
+    eco: 11 nets at router markers, 40 supply via shapes taken out
+    eco: Vt swaps, 14 slew drivers, 125 on setup paths, 0 back to LVT on hold paths, 139 cells changed
+    eco: after the swaps setup -0.5 ps (TNS -0.5), hold -0.4 ps (TNS -0.4)
+
+The 66 setup paths that took swaps end in the row buffer (60), the line
+FIFO (5) and the fill pointers (1). The path left at -0.5 ps runs from the
+table SRAM's read data into ``u_row_buffer.gen_bank[3].write_data[56]``;
+every cell on it is SLVT. The hold path at -0.4 ps has no SLVT cell, so
+nothing could be swapped back. The ten router markers of ``part-route-9``,
+all on M3 at the north pins where a signal wire meets a VDD via stack, were
+cleared by taking out those stacks' 40 via shapes; the rail is fed by every
+other strap. The second round, on the first round's extraction, found
+nothing more to swap, and the reconnect stage found no open net.
+
+The stage took about 10 minutes a round. Run a second time from the same
+routed database, after a change to the stage's scripts that moved a check
+into a procedure, it gave the same swaps, and the reconnect stage's
+database had the same content, so the final stage was not run again. A
+third run, after a change to a comment, gave an ECO database of the same
+content, so the stages after it were not run again.
+
+The first tries of the stage crashed three times: an assertion in the timing
+graph once the slew report was printed, then twice a segmentation fault
+after the slew swaps, where the setup swaps read path ends that an earlier
+swap had freed. The stage now reads every path out before it swaps, and has
+not crashed since. The fourth try ran through its first round, and its hold swaps took
+delay buffers of the clock tree back to LVT, since a path's pins run on
+through the clock tree past the launching register; a path's drivers are now
+read only up to that register's clock pin. That try was stopped in its
+second round and not used.
+
+What the swaps do not do: no clock port buffer is added, so the clock port
+still drives both the root buffer and the tree builder's delay chain
+(``clock_port_loads 2``). The full ECO adds that buffer because, timed
+flat without it, hold inside the partition read 9 to 12 ps worse than
+alone.
+
+Sign-off
+--------
+
+``signoff run signoff/hpe_part.toml --record -j 6``, every group, on the
+final database (62 minutes, beside the top's global route and detailed
+route)::
+
+    SIGNOFF FAIL hpe_part (not signed off): 25 passed; failed: clocks; open: slack, electrical
+
+========================== ============================== ==============================
+figure                     ``part-final-9``               ``part-final-10``
+========================== ============================== ==============================
+setup at SS (func)         -34.8 ps, 49 endpoints,        -2.2 ps, 3 endpoints,
+                           TNS -0.512 ns                  TNS -3.0 ps
+hold at FF                 +7.3 ps                        -0.4 ps (1 endpoint)
+slew pins at SS, TT, FF    0, 0, 2                        28, 19, 25
+clock pins over 60 ps (TT) none                           33 of 7,637 (worst 92.5 ps)
+IR drop, power at TT       0.58%, 28.2 mW                 0.44% VDD, 0.63% VSS, 28.4 mW
+routing, LVS, DRC          pass                           pass
+mutants                    29 of 30, 20 of 20             29 of 30, 20 of 20
+========================== ============================== ==============================
+
+- Setup at SS: the intake inputs, which failed ``part-final-9`` by 34.8 ps,
+  now pass. The worst path runs from ``ln_ready`` (input delay 550 ps)
+  through six SLVT cells into the enable of line FIFO entry 1's clock gate
+  (-2.2 ps). The other two are ``u_row_buffer.gen_bank[3].write_data[56]``
+  from the table SRAM (-0.5 ps, as the stage read it) and the clock gate of
+  line FIFO entry 2 (-0.3 ps). The stage's own timing saw the clock gate
+  paths as met.
+- Hold at FF: ``u_row_buffer.gen_bank[0].address[4]`` into its SRAM's
+  ``addr_in[4]`` through an HB3 delay cell, -0.4 ps, as the stage read it.
+  No cell on that path is SLVT, so the hold swaps had nothing to take back.
+- Slew: six loads of ``net7509`` read about 0.66 ns at every corner. That
+  net carries ``u_drain.line_select[0]`` from BUFx5 ``place7509`` to 11
+  loads over 51.5 fF of wire; the stage swapped the buffer to SLVT, which
+  does not move a slew that the wire sets. The other 22 pins at SS are
+  under 363.1 ps. Splitting the net needs new cells and a route.
+- Clock slew: 33 clock pins over 60 ps at TT, worst
+  ``u_fill_pointers.first_row[64]`` at 92.5 ps. The tree is that of the
+  clock tree stage (``part-cts-13``); the ECO does not touch it. This item
+  was not in ``signoff/pending`` when the run was made, so the group failed
+  rather than stayed open; it is listed now.
+- The run wrote its figures to ``runs/signoff.csv``.
