@@ -167,6 +167,10 @@ part-groute-18 109b372 hpe_part  global route  -23.9   -1,220   +7.5   0        
 part-route-9   109b372 hpe_part  detail route  -1.9    --       -0.4   --         10    56.4% of core   part-route-9.rst
 part-eco-8     109b372 hpe_part  ECO, Vt swaps -0.5    -0.5     -0.4   --         0     56.4% of core   part-final-10.rst
 part-final-10  109b372 hpe_part  sign-off      -2.2    -3.0     -0.4   --         0     56.4% of core   part-final-10.rst
+top-groute-22  83b65e9 hpe_top   global route  -96.7   -1,080   -31.3  9          --    85% of die      top-final-10.rst
+top-ghold-12   83b65e9 hpe_top   global route  -249.5  -9,925   +6.4   9          --    85% of die      top-final-10.rst
+top-route-13   83b65e9 hpe_top   detail route  -222.4  -19,500  -8.5   --         15    85% of die      top-final-10.rst
+top-final-10   83b65e9 hpe_top   sign-off      -227.2  -19,370  -7.5   --         15    85% of die      top-final-10.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 429.3 um
@@ -327,3 +331,8 @@ and SLVT twins, no route) on ``route.odb`` of ``part-route-9``, its figures
 the stage's own after the swaps with both corners loaded; its DRC column
 counts the router markers left once the supply via shapes at them were
 taken out. ``part-final-10`` is sign-off of its final database.
+The ``top-groute-22`` to ``top-final-10`` rows are the top built again
+from its floorplan on the RTL of 83b65e9 at 12 threads, on the views of
+``part-route-9``'s routed partition; the setup and hold of
+``top-route-13`` are the ECO rounds' first lines on the routed top's
+extraction, each with one corner loaded.

@@ -1,0 +1,59 @@
+Top on the mended register decode, on the partition with the intake tree
+========================================================================
+
+Run ``top-final-10`` and its stages: ``make route-top`` and ``make
+final-top`` at 12 threads on a synthesis of the RTL of commit 83b65e9
+(register decode refuses an address with ``paddr[1:0]`` not zero), with the
+stage scripts of commit 66a5550 up to the detailed route and of commit
+72cebdf after it (``TOP_ECO=0``). The stages up to the detailed route read
+the views of the routed partition of ``part-route-9``
+(``build/hpe_part/views_routed``); the ECO rounds, sign-off, flat timing
+and the hand-off read the views of ``part-final-10``.
+
+Stages
+------
+
+Setup in ps at SS, hold at FF, from the stage reports (``make route-top``
+writes them after the route) and the ECO rounds' first lines; stage times
+are wall clock, beside the partition's ECO and sign-off.
+
+============== =========================== ======== ========= ======== ======== ==========
+run            figure                      setup    TNS (ns)  hold     overflow time
+============== =========================== ======== ========= ======== ======== ==========
+top-groute-22  after repair                -96.7    -1.08     -31.3    9        59 min
+top-ghold-12   after hold repair           -249.5   -9.92     +6.4     9        27 min
+top-route-13   detailed route, 15 markers  -222.4   -19.50    -8.5     --       2 h 35 min
+============== =========================== ======== ========= ======== ======== ==========
+
+The stages before the global route took 45 minutes (floorplan 25 s, power
+grid 193 s, scan 127 s, placement 131 s, clock tree 473 s, hold 82 s,
+column balance 1,730 s; ``runs/part-route-9.rst``). The top-route-13 row
+gives the ECO rounds' first lines on the routed top's extraction.
+
+- The global route stage's repair left -161.3 ps on its own estimate and
+  the stage report -96.7 ps. The hold repair at the global route put in or
+  changed 3,546 cells (2,733 in ``top-final-9``), 44 of which fail setup
+  with scaled late delays, and setup fell to -249.5 ps
+  (``top-final-9``: -80.8 ps).
+- The detailed route's rounds left 42,065, 8,154, 7,530, 1,481, 761, 585,
+  411, 272, 247, 192, 148, 144, 119, 114, 114, 72, 30, 24, 25 and 15
+  markers. ``top-final-6`` had gone from 41,747 to 4 in 39 minutes on 12
+  threads; here the first round alone took 33 minutes, beside the
+  partition's sign-off at ``-j 6``, and the last rounds ran on one thread.
+- The 15 markers: two stream and AXI pin wires (``s_axis_tdata[321]``,
+  ``m_axi_awaddr[34]``) run on M6 into the edge of ``u_part2`` and
+  ``u_part6``, where they short with VDD and the partition, and on M7
+  beside their neighbours; 9 spacing and short markers lie on M3 between
+  signal wires and the VDD and VSS rails in the spine (x 286.5 to 292.1
+  um, y 189.8 to 194.1 um). The ECO with ``TOP_ECO=0`` routes nothing, so
+  they stay.
+- The ECO rounds read setup -222.4 ps at SS (TNS -19.50 ns, 67 slew pins)
+  and hold -8.5 ps at FF (TNS -24.2 ps, 21 slew pins) on the routed wires.
+
+The stamps of the hold repair at the global route count
+``flow/eco_nets.tcl``, to which commit 399e4a8 appended the Vt swap
+procedures while that stage was running; it calls none of them. ``make
+final-top`` then began that stage again, and was stopped. The stage's
+database was marked current by its file date (``touch``) and the top was
+finished from the routed database; a build from empty folders would run the
+stage with the new file, and its result was not compared.
