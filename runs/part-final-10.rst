@@ -98,7 +98,7 @@ setup at SS (func)         -34.8 ps, 49 endpoints,        -2.2 ps, 3 endpoints,
 hold at FF                 +7.3 ps                        -0.4 ps (1 endpoint)
 slew pins at SS, TT, FF    0, 0, 2                        28, 19, 25
 clock pins over 60 ps (TT) none                           33 of 7,637 (worst 92.5 ps)
-IR drop, power at TT       0.58%, 28.2 mW                 0.44% VDD, 0.63% VSS, 28.4 mW
+IR drop, power at TT       0.58%, 28.2 mW                 0.63% VDD, 0.44% VSS, 28.4 mW
 routing, LVS, DRC          pass                           pass
 mutants                    29 of 30, 20 of 20             29 of 30, 20 of 20
 ========================== ============================== ==============================

@@ -57,3 +57,58 @@ final-top`` then began that stage again, and was stopped. The stage's
 database was marked current by its file date (``touch``) and the top was
 finished from the routed database; a build from empty folders would run the
 stage with the new file, and its result was not compared.
+
+Sign-off
+--------
+
+``signoff run signoff/hpe_top.toml --record -j 10``, every group, on the
+views and GDS of ``part-final-10`` (more than 76 minutes, beside the scan check, the
+hand-off and flat timing)::
+
+    (no verdict line: the run was in its DRC group when this record was written)
+
+================================  ==========================  ==========================
+figure                            ``top-final-9``             ``top-final-10``
+================================  ==========================  ==========================
+setup at SS (func)                -83.9 ps, 200 endpoints,    -227.2 ps, 325 endpoints,
+                                  -4.68 ns                    -19.37 ns
+setup at TT, FF                   +48.6, +110.5 ps            -49.0 ps (14 endpoints), met
+output setup at SS (func),        -35.4 ps, 5 endpoints       -146.4 ps, 13 endpoints
+worst ``scan_out[21]``
+hold at FF                        -0.6 ps (1)                 -7.5 ps (6)
+slew pins at SS, TT, FF           63, 15, 7                   67, 27, 21
+capacitance pins                  1                           1 (``hold15638/Y``, 25.7 fF)
+port registers over 50 ps         454, 1, 0 (SS, TT, FF)      55, 54, 63 (SS, TT, FF)
+clock pins over 60 ps (TT)        27 (worst 103.6 ps)         223 (worst 244.4 ps)
+router markers, LVS               0, clean                    15, one short
+IR drop (VDD, VSS), power at TT   0.53%, 0.49%, 233.6 mW      0.54%, 0.50%, not read
+================================  ==========================  ==========================
+
+- Setup at SS: the worst path runs from ``m_axi_awready`` (input delay
+  500 ps from the reference register, whose clock arrives at 598.0 ps)
+  into ``u_axi_write.w_lane_select_q[7]`` (clock at 505.3 ps), through
+  three HB3 delay cells of the hold repair at the global route (211.9 ps
+  in all).
+- Hold at FF: stream inputs into the stream input register
+  (``s_axis_tdata[389]`` into ``u_stream_in.beat_data[389]``, -7.5 ps).
+- Clock slew at TT: the worst pins are on
+  ``clknet_1_1__leaf_u_axi_write.u_entry0_gate.u_icg_col1_gclk``, a leaf
+  net of 145 pins, which the detailed router also named as large.
+- Routing and LVS: the 15 markers of the detailed route; LVS finds one
+  short that joins VDD, ``_11833_``, ``m_axi_awaddr[34]`` and
+  ``m_axi_awaddr[35]``.
+- The structure group passes with only ``apb_penable`` in the allow list
+  for unread inputs, so the top's netlist reads ``apb_paddr[1:0]``.
+- ``make check-scan-top`` (64 chains, 69,764 flops), ``check-slvt``
+  (1.32% top, 3.99% overall), ``check-channels``, ``check-withdrawn`` (553
+  files), ``make handoff`` and ``check-handoff`` pass on ``part-final-10``
+  with ``top-final-10``.
+
+Flat timing
+-----------
+
+``make check-flat`` had finished SS in func and shift when this record was
+written, and was still running TT and FF. At SS in func: setup -252.3 ps at
+the top's endpoints (TNS -20.96 ns) and -0.5 ps inside each partition;
+hold +18.9 ps in the top and +26.9 ps inside the partitions. It has no
+verdict, and hold at FF, inside the partitions or in the top, was not read.

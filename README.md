@@ -10,23 +10,22 @@ level (the spine, `hpe_top`) and eight copies of one hardened partition
 (`hpe_part`), each with eight `fakeram_256x64` row-buffer macros and one
 `fakeram7_128x64` table macro, 72 SRAMs in all.
 
-![routed partition (`part-final-9`), nine SRAMs below the logic](runs/hpe_part_final.png)
+![routed partition (`part-final-10`), nine SRAMs below the logic](runs/hpe_part_final.png)
 
-**Status: not signed off.** The latest runs signed off on both levels are
-`part-final-9` and `top-final-9`, each SIGNOFF OPEN with every open item in
-`signoff/pending` and under "Sign-off results" below. `part-final-9` misses
-setup by 34.8 ps at the intake inputs and has 2 slew pins at FF (0.8 ps
-over). `top-final-9` misses setup by 83.9 ps at SS (met at TT and FF) and
-hold by 0.6 ps at FF, has 63 slew pins and 1 capacitance pin at SS and 454
-port registers more than 50 ps from the mean arrival at SS; routing, LVS,
-DRC, IR drop and crossings pass. `top-final-9` was built from the RTL before
-the register decode was mended (83b65e9). The layout run of the current RTL,
-with the intake tree in the partition flow, was started and has not reached
-sign-off (`runs/part-route-9.rst`): its routed partition reads -1.9 ps at
-SS in the flow's own timing, against -101.7 ps for the route of
-`part-final-9`. The rate with two rows per partition and beat misses the
-4.0 rows per cycle target on two stream kinds. What is open is listed under
-"Open items".
+**Status: not signed off.** Both levels were laid out again on the
+current RTL and signed off: `part-final-10` is SIGNOFF FAIL and
+`top-final-10` has no verdict yet (its sign-off run was in its DRC group when this was written), every open item in `signoff/pending` and
+under "Sign-off results" below. The partition, now with the intake tree
+and an ECO of Vt swaps alone, misses setup by 2.2 ps and hold by 0.4 ps,
+has 28 slew pins at SS and 33 clock pins over the clock slew limit at TT
+(that item failed the run, since it was listed only after it). The top
+misses setup by 227.2 ps at SS and 49.0 ps at TT and hold by 7.5 ps at
+FF, has 67 slew pins, port-register skew and clock slew misses, 15 router
+markers and one LVS short; the best top so far, `top-final-9` (-83.9 ps),
+was built on the partition without the intake tree and on the RTL before
+the register decode was mended (83b65e9). The rate with two rows per
+partition and beat misses the 4.0 rows per cycle target on two stream
+kinds. What is open is listed under "Open items".
 
 ## RTL freeze
 
@@ -38,7 +37,7 @@ the commit.
 
 | level | die (um) | core (um) | utilization |
 |---|---|---|---|
-| `hpe_part` | 122.364 x 181.710 | 122.364 x 181.170 | 56.6% of the core (cells, taps and SRAMs; 56.64% by `make check-floorplan-part` on `part-final-7`) |
+| `hpe_part` | 122.364 x 181.710 | 122.364 x 181.170 | 56.4% of the core (cells, taps and SRAMs; 56.37% by `make check-floorplan-part` on `part-final-10`) |
 | `hpe_top` | 511.164 x 429.300 | spine 511.2 x 63.7 between two rows of four partitions | 85% of the die with the partitions, 23.2% of the spine's own core (`top-hold-2`) |
 
 ## Targets and results
@@ -50,13 +49,13 @@ the commit.
 | rate, at most two rows per partition and beat: two partitions with pointers in step | 4.0 rows/cycle | 3.200, **missed** (`rate_in_step`, the lower of two in-step streams) | bench `pairs`, 83b65e9 |
 | rate, at most two rows per partition and beat: pairs to a radix partition drawn anew each beat | 4.0 rows/cycle | 3.233, **missed** (`rate_pairs_spread`) | bench `pairs`, 83b65e9 |
 | latency, last row in to line out | at most 16 cycles | 14 | bench `latency`, 53e1fa6 |
-| partition utilization | 56% | 53.6% placed, 56.6% at global route and at sign-off (56.64% by `make check-floorplan-part`) | part-place-6, part-groute-12, part-final-7 |
+| partition utilization | 56% | 53.6% placed, 56.4% at global route, 56.37% at sign-off (`make check-floorplan-part`) | part-place-11, part-groute-18, part-final-10 |
 | partition aspect ratio | at most 1.5:1 | 1.48 (122.4 x 181.2 um core) | part-place-3 |
 | top channels between partitions | at most 10 um | 7.236 um (`make check-channels`) | top-place-3, top-final-9 |
-| setup at 1.0 GHz, slow corner | slack >= 0 | partition -34.8 ps at sign-off (49 endpoints, TNS -0.512 ns); top -83.9 ps at sign-off (200 endpoints, TNS -4.68 ns; met at TT, +48.6 ps), the best so far | part-final-9 (614b9b3), top-final-9 (89f59fa) |
-| hold, every corner | slack >= 0 | partition met (+7.3 ps at FF, worst corner); top -0.6 ps at FF (1 endpoint), +10.2 ps at TT, +12.8 ps at SS | part-final-9 (614b9b3), top-final-9 |
-| SLVT share | at most 32% of cells | 4.43% partition, 0.89% top, 3.97% overall (`make check-slvt` on the final databases) | part-final-9, top-final-9 |
-| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.58%; top 0.53% VDD, 0.49% VSS (sign-off, over the block pins) | part-final-9, top-final-9 |
+| setup at 1.0 GHz, slow corner | slack >= 0 | partition -2.2 ps at sign-off (3 endpoints, TNS -3.0 ps); top -227.2 ps at sign-off (325 endpoints, TNS -19.37 ns), -49.0 ps at TT; the best top so far is `top-final-9` (-83.9 ps, on the partition without the intake tree) | part-final-10 (3df3764), top-final-10 |
+| hold, every corner | slack >= 0 | partition -0.4 ps at FF (1 endpoint), met at TT and SS; top -7.5 ps at FF (6 endpoints), met at TT and SS | part-final-10, top-final-10 |
+| SLVT share | at most 32% of cells | 4.39% partition, 1.32% top, 3.99% overall (`make check-slvt` on the final databases) | part-final-10, top-final-10 |
+| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.63% VDD, 0.44% VSS; top 0.54% VDD, 0.50% VSS (sign-off) | part-final-10, top-final-10 |
 | no `fakeram_256x128` | none in any netlist, DEF or GDS | none (`make check-withdrawn`) | CI |
 | cells | about 20,000 a partition, 16,000 top | 35,815 a partition, 35,401 top at synthesis and placement | part-place-3, top-place-3 |
 
@@ -74,69 +73,77 @@ Each run below is `signoff run` on the final databases in `func` and
 with `--record`, and every failing item is in `signoff/pending` with its
 figure.
 
-**hpe_part, run `part-final-9`: SIGNOFF OPEN.** The ECO stage of commit
-6f69890 (two rounds, slew drivers sized on the SPEF, hold margin 11 ps) on
-the routed database of `part-final-7` (`runs/part-route-8.rst`), then the
-stage of commit 614b9b3 that finds nets left open by the ECO on its
-extraction and routes them again (`runs/part-reconnect-1.rst`).
-`signoff run signoff/hpe_part.toml --record -j 6`, every group: 26 passed.
+**hpe_part, run `part-final-10`: SIGNOFF FAIL.** The layout run of the
+current RTL with the intake tree in the flow (`runs/part-route-9.rst`),
+then the ECO stage of commit 399e4a8, which repairs by swaps between LVT
+and SLVT twins and routes nothing (`PART_ECO=vt`, `runs/part-final-10.rst`).
+`signoff run signoff/hpe_part.toml --record -j 6`, every group: 25 passed,
+clocks failed, slack and electrical open. The clock slew item was not in
+`signoff/pending` when the run was made; it is listed now, and `signoff run
+--only clocks` then reads it as open.
 
 | class | item | figure |
 |---|---|---|
-| timing | slack | setup -34.8 ps at SS in func (49 endpoints, TNS -0.512 ns, `bc_radix[17]` into `u_intake.second_row[64]`); hold met at every corner (+7.3 ps at FF) |
-| timing | electrical | 2 pins over the 320 ps slew limit at FF (320.8 and 320.2 ps, scan enable of two clock gates, on a net driven by a BUFx24), none at SS or TT |
+| timing | slack | setup -2.2 ps at SS in func (3 endpoints, TNS -3.0 ps, `ln_ready` into the clock gate enable of line FIFO entry 1); hold -0.4 ps at FF (1 endpoint, `u_row_buffer.gen_bank[0].address[4]` into its SRAM's `addr_in[4]`) |
+| timing | electrical | 28 pins over the 320 ps slew limit at SS, 19 at TT, 25 at FF; the worst six, about 0.66 ns, are loads of one buffered net (`u_drain.line_select[0]`, 51.5 fF of wire) |
+| timing | clocks | 33 of 7,637 clock pins over 60 ps of slew at TT (worst 92.5 ps, `u_fill_pointers.first_row[64]`) |
 
-Routing, LVS, parasitics, DRC (50 windows), IR drop (0.58%), power
-(28.2 mW), bench, coverage, mutants, gate-level simulation, equivalence and
-RTL match pass. The run before it, `part-final-8` (the ECO alone), was
-SIGNOFF FAIL on one open net, `bc_row[338]`, whose wires stopped short of
-the port; the ECO's first round had stopped on a connectivity check
-(DRT-0206) that names no net, and its own check found only nets with no
-wire.
+The intake inputs, which failed `part-final-9` by 34.8 ps, pass. Routing,
+LVS, DRC (50 windows), IR drop (0.63% VDD, 0.44% VSS), power (28.4 mW),
+bench, coverage, mutants (29 of 30, 20 of 20), gate-level simulation,
+equivalence and RTL match pass. The run before it, `part-final-9` (the ECO
+with new cells and rerouting, on the partition without the intake tree),
+was SIGNOFF OPEN with setup -34.8 ps at the intake inputs and 2 slew pins
+at FF; its record is in `runs/part-route-8.rst` and
+`runs/part-reconnect-1.rst`.
 
-**hpe_top, run `top-final-9`: SIGNOFF OPEN.** The top was built again
-from its floorplan on the views of `part-final-9`, with the interface bands
-at half the span of their pins (6 stream rows, 12 AXI rows) and global
-placement aiming at a density of 0.5 (`runs/top-final-9.rst`). In
-`top-final-8` the worst path had run through a delay cell whose two-pin net,
-17 um long, the detailed router had taken 96.5 um out of its way; over the
-whole top 1,622 two-pin nets ran more than 10 um out of their way (48.9 mm),
-1,261 (29.2 mm) now. The floorplan to the routed top took 1 h 39 min at 12
-threads, and the detailed route ended with no marker. `signoff run
-signoff/hpe_top.toml --record -j 12`, every group, read SIGNOFF OPEN, 25
-checks passed (53 minutes). It was built from the RTL before the register
-decode was mended at 83b65e9, so its netlist still answers an address with
-`paddr[1:0]` not zero as its word. No top layout of the current RTL has been
-run. The open classes, each in `signoff/pending`:
+**hpe_top, run `top-final-10`: has no verdict yet (its sign-off run was in its DRC group when this was written).** The top built again from
+its floorplan on the RTL of 83b65e9, its stages up to the detailed route on
+the views of the routed partition of `part-route-9` and its ECO rounds
+(`TOP_ECO=0`, no change) on those of `part-final-10`
+(`runs/top-final-10.rst`). `signoff run signoff/hpe_top.toml --record -j
+10`, every group: when this was written, 21 groups had passed and slack, electrical, clocks, routing and LVS were open, with DRC, goals and levels still running or to come. The structure group passes with only
+`apb_penable` left in the allow list for unread inputs, so the mended
+register decode reads `apb_paddr[1:0]`.
 
 | class | item | figure |
 |---|---|---|
-| timing | slack, setup func SS | -83.9 ps, 200 endpoints, TNS -4.68 ns: AXI write entries, worst `u_node_col1.head_q[0]` through an AOI22x1 (191.0 ps) into `u_axi_write.entry1_q[546]`, `m_axi_wready` into `u_axi_write.w_lane_select_q` (-67.5 ps); output `scan_out[21]` -35.4 ps (5 endpoints); met at TT (+48.6 ps), FF (+110.5 ps) and in shift |
-| timing | slack, hold | -0.6 ps at FF in both modes (1 endpoint, `u_regs.keep_count_q[19]` into `u_regs.access_rdata[19]`); met at TT (+10.2 ps) and SS (+12.8 ps) |
-| timing | electrical | 63 pins over the 320 ps slew limit at SS (worst 471.2 ps), 15 at TT, 7 at FF; 1 pin over the capacitance limit (`_21327_/Y`, 27.5 fF against 23.0 fF) |
-| timing | clocks | 454 of 1,692 port registers more than 50 ps from the mean arrival at SS (worst 65.3 ps, `u_stream_in.beat_data[264]`, early), 1 at TT (50.3 ps), none at FF; 27 clock pins over 60 ps of slew at TT (worst 103.6 ps) |
-| project | levels | the partition's own run is OPEN |
+| timing | slack, setup func SS | -227.2 ps, 325 endpoints, TNS -19.37 ns: worst `m_axi_awready` into `u_axi_write.w_lane_select_q[7]`, through three HB3 delay cells of the hold repair at the global route (211.9 ps); output `scan_out[21]` -146.4 ps (13 endpoints); -49.0 ps at TT (14 endpoints), met at FF and in shift |
+| timing | slack, hold | -7.5 ps at FF in both modes (6 endpoints, `s_axis_tdata[389]` into `u_stream_in.beat_data[389]`); met at TT and SS |
+| timing | electrical | 67 pins over the 320 ps slew limit at SS (worst 531.2 ps), 27 at TT, 21 at FF; 1 pin over the capacitance limit (`hold15638/Y`, 25.7 fF against 23.0 fF) |
+| timing | clocks | 55 of 1,692 port registers more than 50 ps from the mean arrival at SS (worst 115.5 ps, `flush_active_q`, late), 54 at TT, 63 at FF; 223 clock pins over 60 ps of slew at TT (worst 244.4 ps, on a 145-pin leaf net of an AXI entry clock gate) |
+| layout | routing | 15 router markers: a stream and an AXI pin wire run into a partition's edge (M6, M7), 9 on M3 between signal wires and supply rails in the spine |
+| layout | LVS | one short: VDD, `_11833_`, `m_axi_awaddr[34]`, `m_axi_awaddr[35]` |
+| project | levels | the partition's own run is not a pass |
 
-Passing in the same run: lock, size, design, structure, equivalence,
-bench, coverage, gate-level simulation, crossings, placement, parasitics,
-corners, power (233.6 mW at TT), RTL match, LVS, grid, macros, routing,
-mutants, exceptions, constraints, SDC, IR drop (0.53% VDD, 0.49% VSS
-against 2.25%), DRC and goals. `make check-scan-top` (64 chains, 69,760
-flops), `check-slvt` (0.89% top, 3.97% overall), `check-channels`,
-`check-withdrawn` and `check-handoff` pass on it.
+Against `top-final-9` (on the partition without the intake tree) setup at
+SS is 143.3 ps worse and now misses at TT too, hold at FF 6.9 ps worse,
+and port-register skew better at SS (454 to 55 registers) but worse at TT
+and FF. The partition's intake tree puts delay cells behind its data input
+ports; the hold repair at the global route put in 3,546 cells against
+2,733, and its setup fell to -249.5 ps against -80.8 ps
+(`runs/top-final-10.rst`). Which paths moved and why was not analysed
+further.
 
-![routed top (`top-final-9`), eight partitions around the spine](runs/hpe_top_final.png)
+Passing in the same run: lock, size, design, structure, equivalence, bench, coverage, gate-level simulation, crossings, placement, parasitics, corners, power, RTL match, grid, macros, mutants, exceptions, constraints, SDC and IR drop (0.54% VDD, 0.50% VSS against 2.25%). `make check-scan-top` (64 chains, 69,764
+flops), `check-slvt` (1.32% top, 3.99% overall), `check-channels`,
+`check-withdrawn` (553 files) and `check-handoff` pass on `part-final-10`
+with `top-final-10`.
 
-On `part-final-9` with `top-final-9` the scan shift through all 64 chains
-of the top (69,760 flops with the partitions, `make check-scan-top`, about
-20 minutes), the SLVT share and the channel widths pass. The
-withdrawn-memory check passes on every netlist, DEF and GDS of the build
-(1,024 files). The four-state run and the partition's floorplan and scan
-checks were last run on `part-final-7` with `top-final-5`, and passed.
+![routed top (`top-final-10`), eight partitions around the spine](runs/hpe_top_final.png)
 
-**Flat timing** on `part-final-9` and `top-final-9` fails on setup at SS
-(-93.5 ps inside `u_part4`) and on hold at FF (-0.8 ps in the top), as
-listed under "Open items" and in `runs/top-final-9.rst`. Earlier flat runs are in the run records.
+The four-state run and the partition's scan check were last run on the
+placed partition in CI at 72cebdf, and passed; the partition's floorplan
+check passes on `part-final-10` (56.37%).
+
+**Flat timing** (`make check-flat`) on `part-final-10` and
+`top-final-10` had finished SS in both modes and was still running TT and
+FF when this was written, so it has no verdict. At SS in func, setup misses
+by 252.3 ps at the top's endpoints (TNS -20.96 ns) and by 0.5 ps inside
+each partition; hold at SS is met (+18.9 ps in the top, +26.9 ps inside
+the partitions). On `part-final-9` and `top-final-9` it failed on setup
+at SS (-93.5 ps inside `u_part4`) and on hold at FF (-0.8 ps in the top);
+earlier flat runs are in the run records.
 
 ## Tools
 
@@ -155,9 +162,9 @@ runs again when the content of its inputs changes.
 | `make memories` | the memory list, built from the kit's fakeram views with `fakeram_256x128` removed |
 | `make place-part` | `hpe_part` through synthesis, floorplan, power grid, scan and placement |
 | `make cts-part`, `groute-part`, `route-part` | the partition's clock tree, global route and detailed route |
-| `make eco-part`, `final-part` | extraction and two ECO rounds, each on the extraction of its input, with repair, sizing of slew drivers on the SPEF and rerouting of the changed nets (`PART_ECO=0` only takes the supply shapes at router markers out), final database, SPEF, GDS and picture |
+| `make eco-part`, `final-part` | extraction and two ECO rounds, each on the extraction of its input, final database, SPEF, GDS and picture. Each round takes out the supply via shapes at router markers. The default, `PART_ECO=vt`, then repairs slew, setup and hold by swaps between LVT and SLVT twins, which keep every wire; `PART_ECO=1`, the repair with new cells, resizing and rerouting of the changed nets that built `part-final-9`, still runs at 399e4a8 but is not used for the current layout; `PART_ECO=0` does only the supply shapes |
 | `make views-part` | the final partition's LEF abstract, Liberty (slow, typical, fast, one corner per run) and netlist, which the top's ECO, sign-off, flat timing and the hand-off read; the top's stages read the same views of the routed partition on its own extraction (`build/hpe_part/views_routed`, built when a top stage needs them), so that the top can be built while the partition's ECO runs |
-| `make place-top`, `cts-top`, `route-top`, `final-top` | `hpe_top` through placement, the column clock trunk and hold, column balance on the global route, global route with repair (weak drivers of nets over 60 um buffered first), hold repair at global route on the fast corner, detailed route, extraction, the ECO on the routed top in two rounds (port registers on the routed clock, slew and setup at SS, then hold at FF; `TOP_ECO=0`, the default, keeps the route, since its detailed route did not converge in `top-eco-2`), final database and GDS |
+| `make place-top`, `cts-top`, `route-top`, `final-top` | `hpe_top` through placement, the column clock trunk and hold, column balance on the global route, global route with repair (weak drivers of nets over 60 um buffered first), hold repair at global route on the fast corner, detailed route, extraction, the ECO on the routed top in two rounds (the default, `TOP_ECO=0`, keeps the route as it is; `TOP_ECO=1`: port registers on the routed clock, slew and setup at SS, then hold at FF, with rerouting, not used since its detailed route did not converge in `top-eco-2`; `TOP_ECO=vt`: swaps between LVT and SLVT twins for slew and setup at SS, no rerouting, not yet run on a routed top), final database and GDS |
 | `build/hpe_top/reports/STAGE_CORNER_skew.rpt` | the clock skew of every register pair across a partition pin at one corner (`flow/hpe_top/skew.tcl`, placement estimates) |
 | `make check-floorplan-part` | the partition against the floorplan and scan targets (utilization window 52 to 60%, aspect at most 1.5) |
 | `make check-floorplan-top` | the top's floorplan and power grid (`build/hpe_top/pdn.odb`, on the partition's current views) against the specification: partition positions and orientations, 7.236 um channels, the 2 um keep-out, the edge and layer of every port group, the layers the partition blocks and those the top routes on |
@@ -222,78 +229,71 @@ The whole bench also gave the same port trace with and without it.
   exactly to their limit (specification, Rate, Pointers in step). No change
   to the architecture has been made for it. Both goals are in
   `signoff/pending`.
-- Layout of the current RTL: the register decode was mended at 83b65e9,
-  and both levels are to be laid out and signed off again on it. That run
-  was started from an empty build folder (`runs/part-route-9.rst`). The
-  partition reached its ECO and the top its stages on the routed
-  partition's views; neither reached sign-off, and no flat timing, scan
-  check or hand-off was made on them. Until then the latest sign-off of the
-  top is of the RTL before the mend.
-- Top setup at SS: -83.9 ps in `top-final-9` (200 endpoints, TNS
-  -4.68 ns), the best so far; met at TT and FF. The failing paths are AXI
-  write entries and `m_axi_wready` into the AXI lane select; output
-  `scan_out[21]` misses by 35.4 ps in func. In `top-final-8` (-247.2 ps)
-  the detailed router had taken short nets in the spine's centre far out
-  of their way, one of them behind a delay cell of the hold repair on the
-  worst path; with the bands at half density and a placement target of
-  0.5 the detours fell from 48.9 to 29.2 mm. Four attempts are recorded:
-  launch registers clocked earlier (`top-final-7`), an ECO on the routed
-  top (`top-eco-2`, not routable), weak drivers of long wires buffered at
-  the global route (`top-final-8`) and the density change
-  (`top-final-9`). The ECO's setup round on `top-final-9` without clock
-  edits (`top-eco-4`) reached -68.4 ps on estimates and was stopped in its
-  detailed route.
-- Top hold: -0.6 ps at FF (`top-final-9`, 1 endpoint); the hold repair at
-  the global route times the fast corner alone with scaled late delays.
-- Top slew: 63 pins at SS, 15 at TT, 7 at FF, and 1 capacitance pin
-  (`top-final-9`). Four attempts recorded (a slew margin at placement,
-  drivers buffered on the routed top, weak drivers buffered at the global
-  route, the density change).
-- Top clock: 454 port registers more than 50 ps from the mean at SS
-  (`top-final-9`, worst 65.3 ps early; 364 in `top-final-8`, worst 91.3 ps
-  late), 1 at TT and none at FF. The tree stage balances the groups on
-  placement estimates, whose clock wires read 1.2 to 3.0 times lighter than
-  the extraction in `top-final-8`, and the moves on the routed clock
-  (`top-eco-3`) could not be routed; on `top-final-9` they would have padded
-  454 registers. 27 clock pins over 60 ps of slew at TT. The share of
-  common clock path on the worst paths is not measured.
-- Partition setup: -34.8 ps at the intake inputs (`bc_radix[17]` into
-  `u_intake.second_row[64]`) in `part-final-9`. Sign-off times the input
-  budget from the reference register at the mean arrival, and on the
-  failing path the derates on both whole clock paths cost 52.8 ps and the
-  intake rows' gated branch 14.4 ps (`runs/part-route-8.rst`). Two
-  attempts missed: clocking the intake rows 60 ps late (`part-cts-8`)
-  raised the input hold requirement by about 80 ps at FF, and keeping the
-  rows beside the pins by a placement region (`part-groute-14` and `-15`,
-  `runs/part-intake-region.rst`) moved the long wire onto the lane-select
-  nets, so the pin-to-D delay did not fall. A third attempt, a buffer per
-  band segment on each lane select with delay cells as the data input port
-  buffers (`runs/part-intake-tree.rst`), is now in the flow
-  (`PART_INTAKE_TREE=2`). Its first full build (`runs/part-route-9.rst`)
-  routed with the intake at +24.4 ps at SS on the block's own extraction,
-  and four endpoints inside the block (line FIFO and row buffer) at up to
-  -15.0 ps, before the ECO. It has not been signed off. Its detailed route
-  took 2 h 21 min against 69 minutes without the tree, and where the
-  router's first-pass violations lay was not read.
+- Layout of the current RTL: both levels were laid out again on it and
+  signed off, `part-final-10` and `top-final-10`, neither passing (see
+  "Sign-off results"). The top's hold repair at the global route ran with
+  `flow/eco_nets.tcl` before 399e4a8 appended the Vt swap procedures, which
+  it does not call; its database was marked current by file date rather
+  than built again (`runs/top-final-10.rst`), so a build from empty folders
+  runs that stage once more, and its result has not been compared.
+- Top setup at SS: -227.2 ps in `top-final-10` (325 endpoints, TNS
+  -19.37 ns), also -49.0 ps at TT; the worst path runs from `m_axi_awready`
+  through three delay cells of the hold repair at the global route into
+  the AXI lane select, and output `scan_out[21]` misses by 146.4 ps. The
+  best so far, -83.9 ps, is `top-final-9`, on the partition without the
+  intake tree; four attempts before it are recorded there. The top's ECO can
+  now swap cells to SLVT without routing (`TOP_ECO=vt`), which has not been
+  run.
+- Top hold: -7.5 ps at FF (`top-final-10`, 6 endpoints, stream inputs
+  into the stream input register); the hold repair at the global route
+  times the fast corner alone with scaled late delays.
+- Top slew: 67 pins at SS, 27 at TT, 21 at FF, and 1 capacitance pin
+  (`top-final-10`; 63 at SS in `top-final-9`). Four attempts recorded up
+  to `top-final-9`.
+- Top clock: 55 port registers more than 50 ps from the mean at SS, 54 at
+  TT and 63 at FF (`top-final-10`, worst `flush_active_q` 115.5 ps late;
+  454, 1 and 0 in `top-final-9`). 223 clock pins over 60 ps of slew at TT,
+  the worst (244.4 ps) on a 145-pin leaf net of an AXI entry clock gate.
+  The moves on the routed clock (`top-eco-3`) could not be routed.
+- Top routing: the detailed route ended after its 20th round with 15
+  markers (`top-final-10`): a stream and an AXI pin wire run into the edge
+  of a partition, and 9 markers lie on M3 between signal wires and the
+  supply rails in the spine; LVS finds one short (VDD, `_11833_`,
+  `m_axi_awaddr[34]`, `m_axi_awaddr[35]`). `top-final-9` routed with none.
+- Partition timing (`part-final-10`): the intake inputs, -34.8 ps in
+  `part-final-9`, are met with the intake tree (`PART_INTAKE_TREE=2`,
+  `runs/part-intake-tree.rst`). Left: setup -2.2 ps at SS from `ln_ready`
+  into the clock gate enables of the line FIFO (all cells on the path
+  already SLVT), hold -0.4 ps at FF into a row-buffer SRAM's address (no
+  SLVT cell on the path to swap back), 28 slew pins at SS (six at about
+  0.66 ns on the loads of one buffered `u_drain.line_select[0]` net, 51.5
+  fF of wire) and 33 clock pins over 60 ps at TT. Each needs new or
+  resized cells and a route of the block, which the ECO no longer runs
+  (below). The detailed route with the tree took 2 h 21 min against 69
+  minutes without it, and where the router's first-pass violations lay was
+  not read.
 - Hand-off timing model of the top (`make handoff` on `top-final-9`): at
   FF its `clk` latency gives a maximum of 194.0 ps below its own minimum
   of 304.5 ps, and at TT the maximum fall is below the minimum; flat
   timing reads 319.0 to 455.2 ps at FF. The Liberty writer's clock paths
-  have not been traced (`doc/handoff.rst`, Clocks).
+  have not been traced (`doc/handoff.rst`, Clocks). `make handoff` and `check-handoff` ran again on
+  `part-final-10` and `top-final-10` and passed; the clock latency of that
+  model was not read again.
 - Partition repeatability: two builds from empty folders here agree from
   synthesis to the global route (three cells mirrored differently at
   placement, reset by the tree stage), and both repeat `part-groute-12`
   (-101.1 ps). `part-groute-11` (-4.6 ps) parted at or before placement on
   the earlier machine, whose databases are not kept; the tool binaries and
   platform scripts are in no stamp (`runs/part-route-8.rst`).
-- Partition ECO: the stage runs two rounds and sizes the drivers of slew
-  pins on the SPEF (`runs/part-route-8.rst`). Its run (`part-eco-6`, about
-  3 hours on 8 threads) met hold and cleared the slew pins at SS and TT;
-  its detailed routes pass over the whole block at about 15 minutes a
-  round. The net it left open (`bc_row[338]`) is found and routed again by
-  the stage after it (`part-reroute-1`, 35 minutes). The two scan-enable
-  pins at FF are on a net driven by a BUFx24; splitting its loads would
-  take another ECO and has not been tried.
+- Partition ECO: the stage (`PART_ECO=vt`, 399e4a8) repairs by swaps
+  between LVT and SLVT twins and routes nothing (`runs/part-final-10.rst`).
+  The repair with new cells and rerouting (`PART_ECO=1`) built
+  `part-final-9`; on the partition with the intake tree its detailed route
+  passed over the whole block at about 26 minutes a pass and stopped twice
+  on DRT-1231 (`part-eco-7`, `runs/part-route-9.rst`), and it was not used.
+  Without it the partition has no clock port buffer, which the full ECO
+  adds because flat timing read hold inside a partition 9 to 12 ps worse
+  without it.
 - Partition views: `top-final-7` was built and signed off on the views of
   `part-final-9` (each corner in a session of its own, the SPEF read
   before the SDC). `make` writes the views again whenever the partition's
@@ -332,16 +332,17 @@ The whole bench also gave the same port trace with and without it.
   route 14, detailed route 32), and its sign-off 53 minutes at `-j 12`.
   With the intake tree (`runs/part-route-9.rst`, 12 threads) the partition
   took 3 h 30 min from synthesis to its routed database, 2 h 21 min of it
-  in the detailed route, and the ECO's first round restarted its detailed
-  route on DRT-1231 at 20 minutes an attempt. The top's stages now start
-  from the routed partition's views and run beside the partition's ECO.
-- Flat timing on `part-final-9` and `top-final-9` (`make check-flat`)
-  fails on setup at SS (-84.6 ps at the top's endpoints, -93.5 ps inside
-  `u_part4` and -83.8 ps inside `u_part0`, -14.0 ps in the other six,
-  against -34.8 ps alone) and on hold in the top at FF (-0.8 ps; +8.8 ps at
-  SS and +6.8 ps at TT, against -16.8, -8.4 and -6.6 ps on `top-final-8`).
-  Hold inside every partition is met flat. The budgets' reference
-  register is 588.0 ps flat against 602.8 ps in the top alone, and clock
-  skew over all registers is 196.8 ps at SS (161.7 ps before).
+  in the detailed route. Its Vt-swap ECO then took about 20 minutes for
+  both rounds with their extractions, and sign-off 62 minutes at `-j 6`.
+  The top's stages start from the routed partition's views and ran beside
+  it: global route 59 minutes, hold repair at the global route 27, detailed
+  route 2 h 35 min (20 rounds, the later ones on one thread), extraction,
+  ECO rounds and final database about 13 minutes, and sign-off more than 76 minutes
+  at `-j 10` (`top-final-10`).
+- Flat timing on `part-final-10` and `top-final-10`: SS only at the time
+  of writing (above). Hold at FF inside the partitions, where the missing
+  clock port buffer of the Vt-swap ECO would show, has not been read. On
+  `part-final-9` and `top-final-9` the flat run failed on setup at SS
+  (-93.5 ps inside `u_part4`) and on hold in the top at FF (-0.8 ps).
 - Coverage of the top bench was last measured in CI at 99.3% of lines and
   98.6% of branches; the partition's run measured 100% of both.
