@@ -51,7 +51,7 @@ the commit.
 | latency, last row in to line out | at most 16 cycles | 14 | bench `latency`, 53e1fa6 |
 | partition utilization | 56% | 53.6% placed, 56.4% at global route, 56.37% at sign-off (`make check-floorplan-part`) | part-place-11, part-groute-18, part-final-10 |
 | partition aspect ratio | at most 1.5:1 | 1.48 (122.4 x 181.2 um core) | part-place-3 |
-| top channels between partitions | at most 10 um | 7.236 um (`make check-channels`) | top-place-3, top-final-9 |
+| top channels between partitions | at most 10 um | 7.236 um (`make check-channels`) | top-place-3, top-final-10 |
 | setup at 1.0 GHz, slow corner | slack >= 0 | partition -2.2 ps at sign-off (3 endpoints, TNS -3.0 ps); top -227.2 ps at sign-off (325 endpoints, TNS -19.37 ns), -49.0 ps at TT; the best top so far is `top-final-9` (-83.9 ps, on the partition without the intake tree) | part-final-10 (3df3764), top-final-10 |
 | hold, every corner | slack >= 0 | partition -0.4 ps at FF (1 endpoint), met at TT and SS; top -7.5 ps at FF (6 endpoints), met at TT and SS | part-final-10, top-final-10 |
 | SLVT share | at most 32% of cells | 4.39% partition, 1.32% top, 3.99% overall (`make check-slvt` on the final databases) | part-final-10, top-final-10 |
@@ -69,9 +69,9 @@ cycle.
 ## Sign-off results
 
 Each run below is `signoff run` on the final databases in `func` and
-`shift`; the latest runs (`part-final-9`, `top-final-9`) ran every group
-with `--record`, and every failing item is in `signoff/pending` with its
-figure.
+`shift`, every group with `--record`. Every failing item is now in
+`signoff/pending` with its figure; the partition's clock slew item was
+added after its run.
 
 **hpe_part, run `part-final-10`: SIGNOFF FAIL.** The layout run of the
 current RTL with the intake tree in the flow (`runs/part-route-9.rst`),
