@@ -5,7 +5,7 @@ Run ``top-final-10`` and its stages: ``make route-top`` and ``make
 final-top`` at 12 threads on a synthesis of the RTL of commit 83b65e9
 (register decode refuses an address with ``paddr[1:0]`` not zero), with the
 stage scripts of commit 66a5550 up to the detailed route and of commit
-72cebdf after it (``TOP_ECO=0``). The stages up to the detailed route read
+d6ac9e0 after it (``TOP_ECO=0``). The stages up to the detailed route read
 the views of the routed partition of ``part-route-9``
 (``build/hpe_part/views_routed``); the ECO rounds, sign-off, flat timing
 and the hand-off read the views of ``part-final-10``.

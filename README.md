@@ -133,7 +133,7 @@ with `top-final-10`.
 ![routed top (`top-final-10`), eight partitions around the spine](runs/hpe_top_final.png)
 
 The four-state run and the partition's scan check were last run on the
-placed partition in CI at 72cebdf, and passed; the partition's floorplan
+placed partition in CI at d6ac9e0, and passed; the partition's floorplan
 check passes on `part-final-10` (56.37%).
 
 **Flat timing** (`make check-flat`) on `part-final-10` and
