@@ -560,6 +560,7 @@ module hpe_tb;
       beat_t b;
       int    r [4];
       int    k;
+      int    k2;
       b.last = 1'b0;
       b.keep = '1;
       b.data = rand512();
@@ -613,10 +614,11 @@ module hpe_tb;
         end
         GEN_PAIRS_SPREAD: begin
           // rows 0 and 1 to one radix partition of the first partition, rows 2 and 3 to one
-          // of the second, both drawn anew in every beat
-          k = 128 * pair_part[0] + pick(128);
-          r = '{k, k, 128 * pair_part[1] + pick(128), 0};
-          r[3] = r[2];
+          // of the second, both drawn anew in every beat. Each draw goes to a variable first,
+          // since a draw made inside the assignment pattern came out as 0 in every beat.
+          k  = 128 * pair_part[0] + pick(128);
+          k2 = 128 * pair_part[1] + pick(128);
+          r  = '{k, k, k2, k2};
           for (int i = 0; i < 4; i++)
             b.data[128*i +: 128] = row_for(r[i]);
           pair_beat++;
@@ -774,16 +776,21 @@ module hpe_tb;
     endtask
 
     // TABLE AND REGIONS
-    static task automatic post_entry(int r, logic [31:0] offset, logic [31:0] limit);
-      apb_post(REG_TBL_INDEX, r);
-      apb_post(REG_TBL_OFFSET, offset);
-      apb_post(REG_TBL_LIMIT, limit);
+    // the model's copy of an entry written by TBL_CMD 2
+    static function automatic void model_entry(int r, logic [31:0] offset, logic [31:0] limit);
       off_m[r]       = offset;
       lim_m[r]       = limit;
       off_start_m[r] = offset;
       known_m[r]     = 1'b1;
       used_m[r]      = 1'b0;
       model_issue(r);
+    endfunction
+
+    static task automatic post_entry(int r, logic [31:0] offset, logic [31:0] limit);
+      apb_post(REG_TBL_INDEX, r);
+      apb_post(REG_TBL_OFFSET, offset);
+      apb_post(REG_TBL_LIMIT, limit);
+      model_entry(r, offset, limit);
       apb_post(REG_TBL_CMD, CMD_WRITE);
     endtask
 
@@ -1458,11 +1465,31 @@ module hpe_tb;
         error($sformatf("TBL_LIMIT of %0d reads %h, expected %h", r, d, lim_m[r]));
     endtask
 
+    // One window of a stream into a partition of 0 to 3 and one of 4 to 7: 6000 cycles
+    // after 200 of warm-up, then the end of the relation, its flush and the counters.
+    static task automatic two_part_window(int mode, string name, output real rate);
+      gen_mode     = mode;
+      pair_part[0] = pick(4);
+      pair_part[1] = 4 + pick(4);
+      pair_beat    = 0;
+      gen_left     = 1 << 30;
+      measure_window(6000, 200);
+      rate = window_rate;
+      $display("%s stream into partitions %0d and %0d: %0.3f rows per cycle", name, pair_part[0], pair_part[1], rate);
+      gen_left = 16;
+      end_relation(20000);
+      check_counters(name);
+      clear_flush_done(1'b1);
+    endtask
+
     static task automatic run_pairs();
       real rate;
       real rate_min;
       real rate_step;
-      string stream_name;
+      real rate_spread;
+      logic [31:0] spread_offset;
+      int  spread_draw [128];
+      bit  spread_first;
       real idle_ns;
       real busy_ns;
       real worst_ns;
@@ -1548,33 +1575,52 @@ module hpe_tb;
       check_entry(pool[4][1]);
       clear_flush_done(1'b1);
 
-      // Streams with at most two rows per partition and beat, every entry with room: the
-      // in-step sweep (rows 0 and 1 to radix partitions 2k and 2k+1 of a partition of 0 to 3,
-      // rows 2 and 3 to the same of one of 4 to 7), then pairs to radix partitions drawn anew
-      // each beat. Either is 4.0 when no row is refused.
+      // Streams with at most two rows per partition and beat, each 4.0 when no row is refused.
+      // The in-step sweep, every entry with room: rows 0 and 1 to radix partitions 2k and
+      // 2k+1 of a partition of 0 to 3, rows 2 and 3 to the same of one of 4 to 7,
+      // k = (beat / 64) mod 32, so that the pointers stay in step.
       setup_full(4000);
       enable_stream();
-      for (int m = 0; m < 2; m++) begin
-        gen_mode     = (m == 0) ? GEN_STEP_SWEEP : GEN_PAIRS_SPREAD;
-        pair_part[0] = pick(4);
-        pair_part[1] = 4 + pick(4);
-        pair_beat    = 0;
-        gen_left     = 1 << 30;
-        measure_window(6000, 200);
-        stream_name = (m == 0) ? "in-step sweep" : "spread pairs";
-        $display("%s stream into partitions %0d and %0d: %0.3f rows per cycle",
-                 stream_name, pair_part[0], pair_part[1], window_rate);
-        if (m == 0) begin
-          if (window_rate < rate_step) rate_step = window_rate;
-          $display("FIGURE rate_in_step %0.3f", rate_step);
-        end else begin
-          $display("FIGURE rate_pairs_spread %0.3f", window_rate);
+      two_part_window(GEN_STEP_SWEEP, "in-step sweep", rate);
+      if (rate < rate_step) rate_step = rate;
+      $display("FIGURE rate_in_step %0.3f", rate_step);
+
+      // Spread pairs: SEED and RADIX_SHIFT drawn, each entry of partition h at offset
+      // 4096 h plus 0 to 63 with a limit 4000 lines above it, AW and W always ready and
+      // each B one cycle after its write. Rows 0 and 1 go to one radix partition of a
+      // partition of 0 to 3, rows 2 and 3 to one of a partition of 4 to 7, both drawn anew
+      // in every beat. Three windows of 6000 cycles after 200 of warm-up, each followed by
+      // a flush; the figure is the lowest of the three.
+      // Entries that drew the same offset are written after one write of TBL_OFFSET and
+      // TBL_LIMIT, which saves a quarter of the APB writes.
+      set_hash($urandom, 5'(pick(23)));
+      for (int h = 0; h < 8; h++) begin
+        for (int i = 0; i < 128; i++)
+          spread_draw[i] = pick(64);
+        for (int v = 0; v < 64; v++) begin
+          spread_offset = 32'(h) * 32'd4096 + 32'(v);
+          spread_first  = 1'b1;
+          for (int i = 0; i < 128; i++)
+            if (spread_draw[i] == v) begin
+              if (spread_first) begin
+                apb_post(REG_TBL_OFFSET, spread_offset);
+                apb_post(REG_TBL_LIMIT, spread_offset + 32'd4000);
+                spread_first = 1'b0;
+              end
+              apb_post(REG_TBL_INDEX, 128 * h + i);
+              model_entry(128 * h + i, spread_offset, spread_offset + 32'd4000);
+              apb_post(REG_TBL_CMD, CMD_WRITE);
+            end
         end
-        gen_left = 16;
-        end_relation(20000);
-        check_counters(stream_name);
-        clear_flush_done(1'b1);
       end
+      apb_sync();
+      slave_ready(100, 100, 100, 0);
+      rate_spread = 4.0;
+      for (int w = 0; w < 3; w++) begin
+        two_part_window(GEN_PAIRS_SPREAD, $sformatf("spread pairs, window %0d,", w), rate);
+        if (rate < rate_spread) rate_spread = rate;
+      end
+      $display("FIGURE rate_pairs_spread %0.3f", rate_spread);
     endtask
 
     static task automatic queue_rows(int rows [$], bit last);
