@@ -44,10 +44,12 @@ Findings of the plan review
      - Drains go before writes, rows that lose their bank wait in the deferral
        buffer, the completing rows take the bypass, and slot ``s`` of radix
        partition ``i`` is kept in bank ``(s + i[1:0]) mod 4``. The 4.0 stream is
-       stated exactly. The pointers-in-step stream is a known bound, at which
-       banks and table are both fully used.
+       stated exactly. Two partitions with their pointers in step miss the
+       requirement's 4.0 rows per cycle: banks and table are both loaded to
+       their limit, and meeting it needs a change to the architecture that has
+       not been made.
      - two_row (``rate_two_row`` 4.000, ``rate_start`` 4.000), pairs
-       (``rate_pairs`` 4.000, ``rate_in_step`` 3.395, reported only)
+       (``rate_pairs`` 4.000; ``rate_in_step`` 3.200 against 4.0, missed)
    * - DR-2
      - Beats (A2, B2) then (C2, B3) drain B's line while B2 is still in the
        deferral buffer. The bank holds a stale row and B2 is lost.
@@ -331,9 +333,11 @@ Faults found in the derivations
      - A fetched entry counts as held while its read data arrives, so the
        first line after a change drains in the fill cycle and the pointer does
        not wrap onto it. Pairs spread over many radix partitions meet the
-       limits of the pointers-in-step stream.
+       limits of the pointers-in-step stream and miss the requirement's 4.0
+       rows per cycle.
      - pairs (radix partition changed every 16 beats, 4.000), pairs
-       (``rate_in_step``)
+       (``rate_pairs_spread`` 3.087 against 4.0, missed, the lowest of nine
+       seeds in run ``bench-3``)
    * - S-4
      - A fetch is in flight when an APB write to the same entry takes the next
        table cycle. The write-back register then loads the SRAM word read

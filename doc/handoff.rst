@@ -95,7 +95,8 @@ sustained rate, uniform keys                   ``workload``   3.805        3.805
 at most two rows per partition and beat        ``two_row``    4.000        4.000        4.0
 the same from a relation start                 ``two_row``    4.000        4.000        4.0
 pairs stream                                   ``pairs``      4.000        4.000        4.0
-pointers in step, two busy partitions          ``pairs``      3.395        3.395        reported only
+pointers in step, two busy partitions          ``pairs``      3.200        not run      4.0, missed
+pairs to a radix partition drawn anew          ``pairs``      3.087        not run      4.0, missed
 =============================================  =============  ===========  ===========  ==============
 
 Rates are in rows per ``clk`` cycle. Latency is counted in ``clk`` edges from
@@ -105,7 +106,15 @@ other line in the way. The bench sends single rows, so every line it times is
 a table miss in the first half of a beat. The worst case, a miss in the
 second half of a split beat in a far column, takes 15 edges by the pipeline
 table of the HPE specification (Pipeline and latency), and no bench run times
-it. The pointers-in-step rate is a bound of the design and has no target.
+it.
+
+The last two rows are the requirement's 4.0 rows per cycle with at most two rows
+per partition and beat, missed on both streams (HPE specification, Rate).
+Their RTL figures are the lowest the bench has given: ``rate_in_step`` at
+commit 83b65e9, and ``rate_pairs_spread`` over nine seeds at commit 835ff95
+(run ``bench-3``; 3.106 at the bench's own seed). The gate-level runs of
+``top-final-9`` and ``part-final-9`` predate both streams: they measured only
+the first in-step stream (3.395), so neither figure has a gate-level value.
 
 Power
 -----

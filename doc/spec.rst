@@ -195,8 +195,9 @@ Two limits apply to this stream.
   the drain in the fill cycle the changes cost nothing. When the pairs spread
   over many radix partitions, every drain misses and the stream meets the
   limits of the in-step case below. With the radix partition of each pair
-  drawn anew in every beat, in two partitions, the bench measures 3.233 rows
-  per cycle (``rate_pairs_spread``).
+  drawn anew in every beat, in two partitions, every entry with its own offset
+  and room, and each B one cycle after its write, the stream misses the
+  requirement's 4.0 rows per cycle (``rate_pairs_spread``, Measured figures).
 
 Pointers in step
 ~~~~~~~~~~~~~~~~
@@ -232,6 +233,8 @@ Measured figures
 The figures below are from the bench at ``LINE_FIFO_DEPTH`` 3, on the RTL with
 the six-row deferral buffer and the fill-cycle drain
 (``signoff run signoff/hpe_top.toml --only bench`` at commit 83b65e9).
+``rate_pairs_spread`` is the lowest of 27 windows over nine seeds of the bench
+at commit 835ff95 (run ``bench-3``); the bench's own seed gives 3.106.
 
 =====================  ==============  ==========================================
 figure                 value           target
@@ -241,7 +244,7 @@ figure                 value           target
 ``rate_start``         4.000           4.0
 ``rate_pairs``         4.000           4.0
 ``rate_in_step``       3.200           4.0, missed
-``rate_pairs_spread``  3.233           4.0, missed
+``rate_pairs_spread``  3.087           4.0, missed
 ``latency_cycles``     14 (best 13)    at most 16
 ``tbl_access_ns``      60              idle time plus 16 ``clk`` and one ``pclk``
 =====================  ==============  ==========================================

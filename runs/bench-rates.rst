@@ -55,6 +55,60 @@ latency_cycles      15        14
 runs passed         10 of 12  12 of 12
 =================== ========= =========
 
-``rate_in_step`` is the known bound of the pointers-in-step stream and is only
-reported. The deferral-buffer bound was checked by assertions in the
+At ``bench-2`` the pointers-in-step stream was taken as a bound of the design
+and ``rate_in_step`` was only reported. It has since been listed as a miss of
+the requirement's 4.0 rows per cycle (HPE specification, Rate). The deferral-buffer bound was checked by assertions in the
 instrumented copy only, since the bench may not look inside the design.
+
+Spread pairs (``bench-3``)
+--------------------------
+
+Run ``bench-3``: the bench at commit 835ff95, ``+test=pairs``, at its own seed
+and at ``+seed=2`` to ``+seed=9``. Each seed gives three windows of the
+spread-pairs stream.
+
+Cause
+~~~~~
+
+Before 835ff95 the bench printed 3.233 for ``rate_pairs_spread`` (commit
+83b65e9), on a stream described as pairs to radix partitions drawn anew in
+every beat. The generator drew the second partition's radix partition inside
+an assignment pattern, and that draw came out as 0 in every beat: rows 2 and 3
+all went to radix partition ``128 h`` of their partition. We found it by
+counting the lines of each radix partition in the bench's model in a copy of
+the bench outside the repository: after one window the second partition's
+lines were all on one entry (2,492 of 2,492), and a third window on the same
+partition ran that entry to its limit of 4,000 lines. Only the first
+partition's pairs missed the write-back register at every drain. The stream
+also differed from its description in its set-up: one offset for all entries of
+a partition, the reset SEED and RADIX_SHIFT, each B up to four cycles after its
+write, and one window.
+
+Fix
+~~~
+
+Each draw goes to a variable first. The stream now draws SEED and
+RADIX_SHIFT, writes each entry of partition ``h`` at ``4096 h`` plus 0 to 63
+with a limit 4,000 lines above, answers each write with a B one cycle later,
+and measures three windows of 6,000 cycles after 200 of warm-up, each followed
+by a flush. The bench prints the lowest of the three.
+
+Result
+~~~~~~
+
+==========  ==========================  =======  =======  =======  ======
+seed        partitions of the windows   1st      2nd      3rd      lowest
+==========  ==========================  =======  =======  =======  ======
+own (1)     3+4, 1+6, 1+4               3.112    3.119    3.106    3.106
+2           2+6, 2+7, 2+5               3.123    3.129    3.112    3.112
+3           2+4, 1+5, 0+4               3.124    3.108    3.107    3.107
+4           3+7, 2+7, 2+7               3.118    3.129    3.109    3.109
+5           2+7, 3+7, 1+5               3.121    3.110    3.115    3.110
+6           2+7, 0+6, 2+6               3.119    3.087    3.111    3.087
+7           3+7, 0+6, 2+7               3.119    3.126    3.111    3.111
+8           1+6, 1+7, 2+5               3.111    3.101    3.131    3.101
+9           3+7, 3+5, 3+5               3.105    3.101    3.118    3.101
+==========  ==========================  =======  =======  =======  ======
+
+Rows per cycle, 27 windows from 3.087 to 3.131. The lowest, 3.087, is the
+figure listed for the miss. ``rate_in_step`` stayed at 3.200 on every seed.

@@ -47,7 +47,7 @@ the commit.
 | sustained rate, uniform keys | at least 3.6 rows/cycle | 3.805 | bench `workload`, 53e1fa6 |
 | rate, at most two rows per partition and beat: uniform keys with heavier beats redrawn | 4.0 rows/cycle | 4.000 | bench `two_row`, 53e1fa6 |
 | rate, at most two rows per partition and beat: two partitions with pointers in step | 4.0 rows/cycle | 3.200, **missed** (`rate_in_step`, the lower of two in-step streams) | bench `pairs`, 83b65e9 |
-| rate, at most two rows per partition and beat: pairs to a radix partition drawn anew each beat | 4.0 rows/cycle | 3.233, **missed** (`rate_pairs_spread`) | bench `pairs`, 83b65e9 |
+| rate, at most two rows per partition and beat: pairs to a radix partition drawn anew each beat | 4.0 rows/cycle | 3.087, **missed** (`rate_pairs_spread`, the lowest of 27 windows over nine seeds; 3.106 at the bench's own seed) | bench `pairs`, 835ff95, run `bench-3` |
 | latency, last row in to line out | at most 16 cycles | 14 | bench `latency`, 53e1fa6 |
 | partition utilization | 56% | 53.6% placed, 56.4% at global route, 56.37% at sign-off (`make check-floorplan-part`) | part-place-11, part-groute-18, part-final-10 |
 | partition aspect ratio | at most 1.5:1 | 1.48 (122.4 x 181.2 um core) | part-place-3 |
@@ -223,8 +223,9 @@ The whole bench also gave the same port trace with and without it.
 
 - Rate with at most two rows per partition and beat: the requirement's 4.0
   rows per cycle is missed on two partitions with pointers in step (3.200,
-  `rate_in_step`) and on pairs to a radix partition drawn anew each beat
-  (3.233, `rate_pairs_spread`), bench at 83b65e9. Every drain there misses
+  `rate_in_step`, bench at 83b65e9) and on pairs to a radix partition drawn
+  anew each beat (3.087 at the lowest of nine seeds, `rate_pairs_spread`,
+  run `bench-3` at 835ff95). Every drain there misses
   the write-back register, and the four banks and the table port are loaded
   exactly to their limit (specification, Rate, Pointers in step). No change
   to the architecture has been made for it. Both goals are in
