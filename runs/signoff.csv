@@ -29,8 +29,9 @@ hpe_top,bench_apb_transfer_pclk,5
 hpe_top,bench_cycles,165127
 hpe_top,bench_latency_cycles,14
 hpe_top,bench_latency_min_cycles,13
-hpe_top,bench_rate_in_step,3.395
+hpe_top,bench_rate_in_step,3.2
 hpe_top,bench_rate_pairs,4
+hpe_top,bench_rate_pairs_spread,3.233
 hpe_top,bench_rate_start,4
 hpe_top,bench_rate_two_row,4
 hpe_top,bench_rate_uniform,3.805
@@ -38,16 +39,16 @@ hpe_top,bench_region_wait_beats_in,15
 hpe_top,bench_region_wait_lines_out,5
 hpe_top,bench_tbl_access_idle_ns,60
 hpe_top,bench_tbl_access_ns,60
-hpe_top,cell_area_um2,8462.06
+hpe_top,cell_area_um2,8581.31
 hpe_top,core_area_um2,219443
 hpe_top,die_area_um2,219443
-hpe_top,excepted_endpoints,348
+hpe_top,excepted_endpoints,356
 hpe_top,exceptions,7
-hpe_top,hold_slack_ns,-0.000586
+hpe_top,hold_slack_ns,-0.007477
 hpe_top,max_delays_ns,11.5
 hpe_top,period_ns,1
-hpe_top,power_mw,233.647
-hpe_top,setup_slack_ns,-0.083902
-hpe_top,synth_cells,29403
-hpe_top,timed_endpoints,46480
-hpe_top,wire_length_um,1.45738e+06
+hpe_top,power_mw,235.662
+hpe_top,setup_slack_ns,-0.227147
+hpe_top,synth_cells,29413
+hpe_top,timed_endpoints,46482
+hpe_top,wire_length_um,1.47257e+06

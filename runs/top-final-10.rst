@@ -62,10 +62,20 @@ Sign-off
 --------
 
 ``signoff run signoff/hpe_top.toml --record -j 10``, every group, on the
-views and GDS of ``part-final-10`` (more than 76 minutes, beside the scan check, the
-hand-off and flat timing)::
+views and GDS of ``part-final-10``. A first run, beside the scan check,
+the hand-off and flat timing, was stopped in its DRC group; the run of
+record was started again on the same databases at commit 35d65f8 and took
+2 h 2 min at ``-j 10``, beside flat timing; its DRC group, on 448 of the
+die's 2,236 windows, ended last::
 
-    (no verdict line: the run was in its DRC group when this record was written)
+    SIGNOFF OPEN hpe_top (not signed off): 22 passed; open: routing, lvs, slack,
+    clocks, electrical, levels, goals; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+Every open item is one of the rows of ``signoff/pending``. DRC passes. The
+goals group read ``bench_rate_pairs_spread`` 3.233 from the bench of that
+commit, whose spread-pairs stream was faulty (``runs/bench-rates.rst``,
+``bench-3``).
 
 ================================  ==========================  ==========================
 figure                            ``top-final-9``             ``top-final-10``
@@ -81,14 +91,26 @@ capacitance pins                  1                           1 (``hold15638/Y``
 port registers over 50 ps         454, 1, 0 (SS, TT, FF)      55, 54, 63 (SS, TT, FF)
 clock pins over 60 ps (TT)        27 (worst 103.6 ps)         223 (worst 244.4 ps)
 router markers, LVS               0, clean                    15, one short
-IR drop (VDD, VSS), power at TT   0.53%, 0.49%, 233.6 mW      0.54%, 0.50%, not read
+IR drop (VDD, VSS), power at TT   0.53%, 0.49%, 233.6 mW      0.54%, 0.50%, 235.7 mW
 ================================  ==========================  ==========================
 
 - Setup at SS: the worst path runs from ``m_axi_awready`` (input delay
   500 ps from the reference register, whose clock arrives at 598.0 ps)
   into ``u_axi_write.w_lane_select_q[7]`` (clock at 505.3 ps), through
   three HB3 delay cells of the hold repair at the global route (211.9 ps
-  in all).
+  in all). Without them the path would still miss by about 15 ps: it has
+  12 cells besides them, the input buffer included, and its register is
+  clocked 92.7 ps before the reference register.
+- The delay cells are held there by hold at FF. Timed at FF on sign-off's
+  extraction in a session outside the flow, the worst hold path through
+  ``hold18118`` ends at ``u_axi_write.aw_done_q[1]`` with +18.6 ps, and
+  those through ``hold18115`` and ``hold18128`` at
+  ``u_axi_write.w_select_q[0]`` with +24.7 ps. ``m_axi_awready`` has an
+  input delay of 0 ps for hold and 500 ps for setup from the reference
+  register, and its logic feeds AXI registers whose clocks arrive on both
+  sides of it. The repair put the delay cells on logic that the early and
+  the late registers share, so hold of the late ones costs setup of the
+  early ones.
 - Hold at FF: stream inputs into the stream input register
   (``s_axis_tdata[389]`` into ``u_stream_in.beat_data[389]``, -7.5 ps).
 - Clock slew at TT: the worst pins are on
@@ -97,6 +119,11 @@ IR drop (VDD, VSS), power at TT   0.53%, 0.49%, 233.6 mW      0.54%, 0.50%, not 
 - Routing and LVS: the 15 markers of the detailed route; LVS finds one
   short that joins VDD, ``_11833_``, ``m_axi_awaddr[34]`` and
   ``m_axi_awaddr[35]``.
+- Mutants: 28 of 30 over all modules and 18 of 20 in control logic. The
+  four survivors (13, 14, 95 and 107) are the four that the README
+  describes: the port-enable synchroniser's clock edge, the column-2 line
+  node's constant, the flush walk's restart and the reset of the
+  flush-issue flag ``last_issued_q``.
 - The structure group passes with only ``apb_penable`` in the allow list
   for unread inputs, so the top's netlist reads ``apb_paddr[1:0]``.
 - ``make check-scan-top`` (64 chains, 69,764 flops), ``check-slvt``
@@ -107,8 +134,28 @@ IR drop (VDD, VSS), power at TT   0.53%, 0.49%, 233.6 mW      0.54%, 0.50%, not 
 Flat timing
 -----------
 
-``make check-flat`` had finished SS in func and shift when this record was
-written, and was still running TT and FF. At SS in func: setup -252.3 ps at
-the top's endpoints (TNS -20.96 ns) and -0.5 ps inside each partition;
-hold +18.9 ps in the top and +26.9 ps inside the partitions. It has no
-verdict, and hold at FF, inside the partitions or in the top, was not read.
+``make check-flat`` on the sign-off netlists and parasitics of
+``part-final-10`` and ``top-final-10`` (4 threads, all six sessions) ended
+with ``check-flat: FAIL``::
+
+    flat_timing: FAIL negative setup WNS -252.34 ps at SS func
+    flat_timing: FAIL negative setup WNS -72.59 ps at TT func
+    flat_timing: FAIL negative hold WNS -1.35 ps at FF func
+    flat_timing: FAIL negative hold WNS -1.35 ps at FF shift
+
+=====================  =================  ==================  =====================
+corner, check (func)   flat, top          flat, partitions    each level alone
+=====================  =================  ==================  =====================
+SS setup               -252.34 ps         -0.51 to -0.53 ps   -227.15, -2.22 ps
+TT setup               -72.59 ps          +172.22 ps          -48.97, +100.65 ps
+FF setup               +21.51 ps          +259.18 ps          +43.51, +141.87 ps
+SS hold                +18.90 ps          +26.94 ps           met
+FF hold                +1.30 ps           -0.86 to -1.35 ps   -7.48, -0.42 ps
+=====================  =================  ==================  =====================
+
+Flat, setup at the top's endpoints is 23 to 25 ps worse than the top alone
+at SS and TT, and hold at FF in the top is met (+1.30 ps) where the top alone
+misses by 7.48 ps. Hold at FF inside the partitions is 0.4 to 0.9 ps worse
+than the partition alone (-0.42 ps), on one endpoint in each copy. The
+shift mode meets setup everywhere and misses hold at FF by the same 1.35 ps.
+The SS sessions took about 21 minutes, most of it the flat one (1,072 s).

@@ -14,7 +14,7 @@ level (the spine, `hpe_top`) and eight copies of one hardened partition
 
 **Status: not signed off.** Both levels were laid out again on the
 current RTL and signed off: `part-final-10` is SIGNOFF FAIL and
-`top-final-10` has no verdict yet (its sign-off run was in its DRC group when this was written), every open item in `signoff/pending` and
+`top-final-10` SIGNOFF OPEN, every open item in `signoff/pending` and
 under "Sign-off results" below. The partition, now with the intake tree
 and an ECO of Vt swaps alone, misses setup by 2.2 ps and hold by 0.4 ps,
 has 28 slew pins at SS and 33 clock pins over the clock slew limit at TT
@@ -97,12 +97,16 @@ was SIGNOFF OPEN with setup -34.8 ps at the intake inputs and 2 slew pins
 at FF; its record is in `runs/part-route-8.rst` and
 `runs/part-reconnect-1.rst`.
 
-**hpe_top, run `top-final-10`: has no verdict yet (its sign-off run was in its DRC group when this was written).** The top built again from
+**hpe_top, run `top-final-10`: SIGNOFF OPEN, 22 checks passed.** The top built again from
 its floorplan on the RTL of 83b65e9, its stages up to the detailed route on
 the views of the routed partition of `part-route-9` and its ECO rounds
 (`TOP_ECO=0`, no change) on those of `part-final-10`
 (`runs/top-final-10.rst`). `signoff run signoff/hpe_top.toml --record -j
-10`, every group: when this was written, 21 groups had passed and slack, electrical, clocks, routing and LVS were open, with DRC, goals and levels still running or to come. The structure group passes with only
+10`, every group, 2 h 2 min: open on routing, LVS, slack, clocks,
+electrical, levels and goals, each a row of `signoff/pending`. The goals
+group read `bench_rate_pairs_spread` 3.233 from the bench of that run's
+commit (35d65f8), whose spread-pairs stream was faulty. The structure
+group passes with only
 `apb_penable` left in the allow list for unread inputs, so the mended
 register decode reads `apb_paddr[1:0]`.
 
@@ -122,10 +126,12 @@ and port-register skew better at SS (454 to 55 registers) but worse at TT
 and FF. The partition's intake tree puts delay cells behind its data input
 ports; the hold repair at the global route put in 3,546 cells against
 2,733, and its setup fell to -249.5 ps against -80.8 ps
-(`runs/top-final-10.rst`). Which paths moved and why was not analysed
-further.
+(`runs/top-final-10.rst`). On the worst path the three delay cells hold
+the FF hold of other AXI registers on the same logic (+18.6 and +24.7 ps
+through them), and without them it would still miss by about 15 ps; why
+the repair put in more cells than in `top-final-9` was not analysed.
 
-Passing in the same run: lock, size, design, structure, equivalence, bench, coverage, gate-level simulation, crossings, placement, parasitics, corners, power, RTL match, grid, macros, mutants, exceptions, constraints, SDC and IR drop (0.54% VDD, 0.50% VSS against 2.25%). `make check-scan-top` (64 chains, 69,764
+Passing in the same run: lock, size, design, structure, equivalence, bench, coverage, gate-level simulation, crossings, placement, parasitics, corners, power (235.7 mW at TT), RTL match, grid, macros, mutants, exceptions, constraints, SDC, IR drop (0.54% VDD, 0.50% VSS against 2.25%) and DRC (448 of the die's 2,236 windows). `make check-scan-top` (64 chains, 69,764
 flops), `check-slvt` (1.32% top, 3.99% overall), `check-channels`,
 `check-withdrawn` (553 files) and `check-handoff` pass on `part-final-10`
 with `top-final-10`.
@@ -137,13 +143,14 @@ placed partition in CI at d6ac9e0, and passed; the partition's floorplan
 check passes on `part-final-10` (56.37%).
 
 **Flat timing** (`make check-flat`) on `part-final-10` and
-`top-final-10` had finished SS in both modes and was still running TT and
-FF when this was written, so it has no verdict. At SS in func, setup misses
-by 252.3 ps at the top's endpoints (TNS -20.96 ns) and by 0.5 ps inside
-each partition; hold at SS is met (+18.9 ps in the top, +26.9 ps inside
-the partitions). On `part-final-9` and `top-final-9` it failed on setup
-at SS (-93.5 ps inside `u_part4`) and on hold at FF (-0.8 ps in the top);
-earlier flat runs are in the run records.
+`top-final-10` fails: setup -252.34 ps at SS and -72.59 ps at TT at the
+top's endpoints (-227.15 and -48.97 ps with the top alone), -0.5 ps at SS
+inside each partition, and hold -1.35 ps at FF inside the partitions
+(-0.42 ps alone); hold at FF in the top is met flat (+1.30 ps), where the
+top alone misses by 7.48 ps (`runs/top-final-10.rst`). On `part-final-9`
+and `top-final-9` it failed on setup at SS (-93.5 ps inside `u_part4`) and
+on hold at FF (-0.8 ps in the top); earlier flat runs are in the run
+records.
 
 ## Tools
 
@@ -195,8 +202,8 @@ is 99.3% of lines and 98.6% of branches, and the mutation run catches 28 of
 by hand and are equivalent at the ports: the clock edge of the port-enable
 synchroniser's second stage (every signal it gates comes from a flop still
 held by the core reset), a restart of the flush walk while it walks (no
-second `bc_last` can reach a walking partition), and the reset of the AXI
-stage's flush-issue flag (the flush completion also needs every partition's
+second `bc_last` can reach a walking partition), and the reset of the top's
+flush-issue flag `last_issued_q` (the flush completion also needs every partition's
 `flush_done`, which a core reset clears). The fourth, a constant in the
 column-2 line node's second grant, changes only the idle class's test of the
 south input, which is reached only when north is idle and unmasked and then
@@ -303,7 +310,9 @@ The whole bench also gave the same port trace with and without it.
 - Partition stamps carry `NUM_CORES`, so a make call with another value
   builds the partition again from the floorplan. That happened once in this
   work, in a scratch folder, and was stopped before placement.
-- Mutants: the top's mutation run catches 29 of 30 and 18 of 20 (as above).
+- Mutants: the top's mutation run catches 28 of 30 and 18 of 20, in the
+  sign-off of `top-final-10` and in CI at 3c58ff9, with the four survivors
+  above.
   The partition's run catches 29 of 30 and 20 of 20. Its survivor, an
   inverted clock at deferral slot 3's clock gate, makes the slot load half a
   cycle early while it is still free. Every reader of the slot is masked by
@@ -338,12 +347,11 @@ The whole bench also gave the same port trace with and without it.
   The top's stages start from the routed partition's views and ran beside
   it: global route 59 minutes, hold repair at the global route 27, detailed
   route 2 h 35 min (20 rounds, the later ones on one thread), extraction,
-  ECO rounds and final database about 13 minutes, and sign-off more than 76 minutes
-  at `-j 10` (`top-final-10`).
-- Flat timing on `part-final-10` and `top-final-10`: SS only at the time
-  of writing (above). Hold at FF inside the partitions, where the missing
-  clock port buffer of the Vt-swap ECO would show, has not been read. On
-  `part-final-9` and `top-final-9` the flat run failed on setup at SS
-  (-93.5 ps inside `u_part4`) and on hold in the top at FF (-0.8 ps).
+  ECO rounds and final database about 13 minutes, and sign-off 2 h 2 min
+  at `-j 10`, beside flat timing (`top-final-10`).
+- Flat timing on `part-final-10` and `top-final-10` fails on setup at SS
+  and TT in the top and on hold at FF inside the partitions (-1.35 ps, 0.4
+  to 0.9 ps worse than the partition alone, without the clock port buffer
+  that the Vt-swap ECO does not add; above).
 - Coverage of the top bench was last measured in CI at 99.3% of lines and
   98.6% of branches; the partition's run measured 100% of both.
