@@ -131,6 +131,35 @@ IR drop (VDD, VSS), power at TT   0.53%, 0.49%, 233.6 mW      0.54%, 0.50%, 235.
   files), ``make handoff`` and ``check-handoff`` pass on ``part-final-10``
   with ``top-final-10``.
 
+Failing endpoints at SS
+-----------------------
+
+The 338 endpoints that miss setup at SS in func (325 registers and clock
+gate enables, 13 outputs) were listed by start point in an STA session
+outside the flow, on sign-off's netlist, extraction and SDC:
+
+=====================================  =========  ===========================================
+start point                            endpoints  worst
+=====================================  =========  ===========================================
+``u_axi_write.source_q``               226        -222.4 ps into ``u_axi_write.entry0_q[118]``
+``m_axi_awready``                      45         -227.2 ps into ``w_lane_select_q[7]``
+``u_core_reset_sync.u_second``         44         -162.2 ps into a clock gate enable
+partition ``scan_out`` into ports      8          -146.4 ps at ``scan_out[21]``
+others                                 15         AXI selects, stream, registers, ``region_full``
+=====================================  =========  ===========================================
+
+- ``source_q`` into the AXI entry registers (``entry0_q``, ``entry1_q``):
+  the launch clock arrives at 708.4 ps and the capture clock at 536.4 ps,
+  so 172 ps of the cycle go to skew. The select runs through ten buffers
+  of fanout 10, and the last gate drives an HB3 delay cell of the hold
+  repair with 19.6 fF of wire, 244.5 ps at 376.8 ps of slew.
+- The core reset into the clock gates: the gate's clock pin arrives at
+  390.9 ps, 182 ps before the synchroniser's (573.3 ps), and the path
+  holds two HB3 delay cells (141.5 ps).
+- So most of the miss is clock skew between the AXI and reset registers
+  and their captures, with delay cells of the hold repair on the same
+  paths; the next top run has to balance those arrivals first.
+
 Flat timing
 -----------
 

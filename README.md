@@ -247,7 +247,11 @@ The whole bench also gave the same port trace with and without it.
 - Top setup at SS: -227.2 ps in `top-final-10` (325 endpoints, TNS
   -19.37 ns), also -49.0 ps at TT; the worst path runs from `m_axi_awready`
   through three delay cells of the hold repair at the global route into
-  the AXI lane select, and output `scan_out[21]` misses by 146.4 ps. The
+  the AXI lane select, and output `scan_out[21]` misses by 146.4 ps. Of
+  the 338 failing endpoints, 226 start at the AXI stage's source select
+  and 44 at the core reset synchroniser, and on both 170 to 180 ps of the
+  cycle go to clock skew between launch and capture, beside delay cells of
+  the hold repair (`runs/top-final-10.rst`). The
   best so far, -83.9 ps, is `top-final-9`, on the partition without the
   intake tree; four attempts before it are recorded there. The top's ECO can
   now swap cells to SLVT without routing (`TOP_ECO=vt`), which has not been
