@@ -19,7 +19,7 @@ signed off and may change when they are.
 
 The top of record is built from the RTL before the register decode refused
 an address with ``paddr[1:0]`` not zero. The layout of the current RTL,
-``part-final-10`` (SIGNOFF FAIL, 25 checks passed) and ``top-final-10``
+``part-final-10`` (SIGNOFF OPEN, 25 checks passed) and ``top-final-10``
 (SIGNOFF OPEN, 22 checks passed), is not yet the layout of record: its top
 misses setup by 227.2 ps at SS. ``make handoff HANDOFF_RUN_PART=part-final-10
 HANDOFF_RUN_TOP=top-final-10`` and ``make check-handoff`` ran on it and

@@ -90,6 +90,17 @@ route)::
 
     SIGNOFF FAIL hpe_part (not signed off): 25 passed; failed: clocks; open: slack, electrical
 
+The clock slew item was not in ``signoff/pending`` when that run was made.
+Run again on the same database at commit 86986a3, with the item listed and
+the bench of 835ff95 (48 minutes at ``-j 6``, beside CI)::
+
+    SIGNOFF OPEN hpe_part (not signed off): 25 passed; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure below came out the same in both runs, but for the bench's
+``rate_pairs_spread`` (3.233, then 3.106 on the mended stream of
+``bench-3``).
+
 ========================== ============================== ==============================
 figure                     ``part-final-9``               ``part-final-10``
 ========================== ============================== ==============================

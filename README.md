@@ -13,12 +13,12 @@ level (the spine, `hpe_top`) and eight copies of one hardened partition
 ![routed partition (`part-final-10`), nine SRAMs below the logic](runs/hpe_part_final.png)
 
 **Status: not signed off.** Both levels were laid out again on the
-current RTL and signed off: `part-final-10` is SIGNOFF FAIL and
-`top-final-10` SIGNOFF OPEN, every open item in `signoff/pending` and
+current RTL and signed off: `part-final-10` and `top-final-10` are
+SIGNOFF OPEN, every open item in `signoff/pending` and
 under "Sign-off results" below. The partition, now with the intake tree
 and an ECO of Vt swaps alone, misses setup by 2.2 ps and hold by 0.4 ps,
-has 28 slew pins at SS and 33 clock pins over the clock slew limit at TT
-(that item failed the run, since it was listed only after it). The top
+has 28 slew pins at SS and 33 clock pins over the clock slew limit at TT.
+The top
 misses setup by 227.2 ps at SS and 49.0 ps at TT and hold by 7.5 ps at
 FF, has 67 slew pins, port-register skew and clock slew misses, 15 router
 markers and one LVS short; the best top so far, `top-final-9` (-83.9 ps),
@@ -69,18 +69,17 @@ cycle.
 ## Sign-off results
 
 Each run below is `signoff run` on the final databases in `func` and
-`shift`, every group with `--record`. Every failing item is now in
-`signoff/pending` with its figure; the partition's clock slew item was
-added after its run.
+`shift`, every group with `--record`. Every failing item is in
+`signoff/pending` with its figure.
 
-**hpe_part, run `part-final-10`: SIGNOFF FAIL.** The layout run of the
+**hpe_part, run `part-final-10`: SIGNOFF OPEN, 25 checks passed.** The layout run of the
 current RTL with the intake tree in the flow (`runs/part-route-9.rst`),
 then the ECO stage of commit 399e4a8, which repairs by swaps between LVT
 and SLVT twins and routes nothing (`PART_ECO=vt`, `runs/part-final-10.rst`).
-`signoff run signoff/hpe_part.toml --record -j 6`, every group: 25 passed,
-clocks failed, slack and electrical open. The clock slew item was not in
-`signoff/pending` when the run was made; it is listed now, and `signoff run
---only clocks` then reads it as open.
+`signoff run signoff/hpe_part.toml --record -j 6`, every group, at commit
+86986a3: 25 passed, slack, clocks and electrical open. The first run, at
+3df3764, failed on clocks, since the clock slew item was listed only after
+it; its figures were the same.
 
 | class | item | figure |
 |---|---|---|
