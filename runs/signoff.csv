@@ -31,7 +31,7 @@ hpe_top,bench_latency_cycles,14
 hpe_top,bench_latency_min_cycles,13
 hpe_top,bench_rate_in_step,3.2
 hpe_top,bench_rate_pairs,4
-hpe_top,bench_rate_pairs_spread,3.233
+hpe_top,bench_rate_pairs_spread,3.106
 hpe_top,bench_rate_start,4
 hpe_top,bench_rate_two_row,4
 hpe_top,bench_rate_uniform,3.805

@@ -63,8 +63,8 @@ Sign-off
 
 ``signoff run signoff/hpe_top.toml --record -j 10``, every group, on the
 views and GDS of ``part-final-10``. A first run, beside the scan check,
-the hand-off and flat timing, was stopped in its DRC group; the run of
-record was started again on the same databases at commit 35d65f8 and took
+the hand-off and flat timing, was stopped in its DRC group; a second run
+was started on the same databases at commit 35d65f8 and took
 2 h 2 min at ``-j 10``, beside flat timing; its DRC group, on 448 of the
 die's 2,236 windows, ended last::
 
@@ -76,6 +76,12 @@ Every open item is one of the rows of ``signoff/pending``. DRC passes. The
 goals group read ``bench_rate_pairs_spread`` 3.233 from the bench of that
 commit, whose spread-pairs stream was faulty (``runs/bench-rates.rst``,
 ``bench-3``).
+
+A third run, the run of record, on the same databases at commit 86986a3,
+after the partition's second sign-off (``runs/part-final-10.rst``) and with
+the mended bench (1 h 22 min at ``-j 14``, alone on the machine), gave the
+same verdict and the same figures, but for ``bench_rate_pairs_spread`` 3.106 and the levels item,
+which now reads the partition's report as OPEN rather than FAIL.
 
 ================================  ==========================  ==========================
 figure                            ``top-final-9``             ``top-final-10``

@@ -101,10 +101,10 @@ its floorplan on the RTL of 83b65e9, its stages up to the detailed route on
 the views of the routed partition of `part-route-9` and its ECO rounds
 (`TOP_ECO=0`, no change) on those of `part-final-10`
 (`runs/top-final-10.rst`). `signoff run signoff/hpe_top.toml --record -j
-10`, every group, 2 h 2 min: open on routing, LVS, slack, clocks,
-electrical, levels and goals, each a row of `signoff/pending`. The goals
-group read `bench_rate_pairs_spread` 3.233 from the bench of that run's
-commit (35d65f8), whose spread-pairs stream was faulty. The structure
+14`, every group, at commit 86986a3, 1 h 22 min: open on routing, LVS,
+slack, clocks, electrical, levels and goals, each a row of
+`signoff/pending`. A first run at 35d65f8 (2 h 2 min at `-j 10`) gave the
+same, with the faulty spread-pairs figure 3.233. The structure
 group passes with only
 `apb_penable` left in the allow list for unread inputs, so the mended
 register decode reads `apb_paddr[1:0]`.
@@ -194,8 +194,9 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 `check_floorplan`, the scan shift through the partition's chains, `signoff run
 --early` on the placed partition and on the top's synthesized netlist,
 `check_floorplan_top` on the top's floorplan and power grid built from the
-placed partition's abstract, and `check_withdrawn`. It took 40 minutes on this
-machine (commit 75db8be, beside the partition's layout run). Coverage there
+placed partition's abstract, and `check_withdrawn`. On a clean clone of
+3c58ff9 with an empty HOME it passed in 47 minutes on this machine, beside
+the partition's sign-off. Coverage there
 is 99.3% of lines and 98.6% of branches, and the mutation run catches 28 of
 30 mutants over all modules and 18 of 20 in control logic. Three survivors were each tried against the bench
 by hand and are equivalent at the ports: the clock edge of the port-enable
@@ -350,8 +351,9 @@ The whole bench also gave the same port trace with and without it.
   The top's stages start from the routed partition's views and ran beside
   it: global route 59 minutes, hold repair at the global route 27, detailed
   route 2 h 35 min (20 rounds, the later ones on one thread), extraction,
-  ECO rounds and final database about 13 minutes, and sign-off 2 h 2 min
-  at `-j 10`, beside flat timing (`top-final-10`).
+  ECO rounds and final database about 13 minutes, and sign-off 1 h 22 min
+  at `-j 14` alone on the machine, 2 h 2 min at `-j 10` beside flat timing
+  (`top-final-10`).
 - Flat timing on `part-final-10` and `top-final-10` fails on setup at SS
   and TT in the top and on hold at FF inside the partitions (-1.35 ps, 0.4
   to 0.9 ps worse than the partition alone, without the clock port buffer
