@@ -14,8 +14,8 @@ missed the 4.0 rows per cycle of the specification::
 Cause
 -----
 
-We counted, per partition and per cycle, why the pointer stage did not take a
-row, in an instrumented copy of the RTL outside the repository.
+The reason the pointer stage did not take a row was counted, per partition
+and per cycle, in an instrumented copy of the RTL outside the repository.
 
 - On ``two_row`` every refused row was a deferral block (211 to 283 cycles
   per partition). With uniform keys every drain missed the write-back
@@ -74,7 +74,7 @@ Before 835ff95 the bench printed 3.233 for ``rate_pairs_spread`` (commit
 83b65e9), on a stream described as pairs to radix partitions drawn anew in
 every beat. The generator drew the second partition's radix partition inside
 an assignment pattern, and that draw came out as 0 in every beat: rows 2 and 3
-all went to radix partition ``128 h`` of their partition. We found it by
+all went to radix partition ``128 h`` of their partition. It was found by
 counting the lines of each radix partition in the bench's model in a copy of
 the bench outside the repository: after one window the second partition's
 lines were all on one entry (2,492 of 2,492), and a third window on the same
