@@ -31,17 +31,16 @@ set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
   }]]
 balance_columns $partitions -global_routing balance
 
-# EARLY LAUNCH (early_launch.tcl)
-# Here and not in the repair's session, since repair after clock pin moves
-# in the same session stops with EST-0104. A 20 ps margin on both sides of
-# the register, moves of at least 15 ps, and at most 16 registers.
-source [file join [file dirname [info script]] early_launch.tcl]
-report_worst_slack -max
-report_tns -max
-set moved [early_launch -global_routing 20.0 15.0 16 balance]
-puts "balance: $moved registers clocked earlier"
-report_worst_slack -max
-report_tns -max
+# NO EARLY LAUNCH
+# Registers are not moved up their clock chains here. In top-final-10 four
+# such moves took setup at SS from -159.2 to -239.3 ps (TNS -15.9 to
+# -59.8 ns) on the global route's parasitics: two of the registers went onto
+# the root nets of column 2's ungated tree (clkflop_2_1_net and its first
+# tree net), whose drivers then took the wire out to them, and every other
+# register of that tree was clocked later. The AXI source select
+# u_axi_write.source_q, on that tree, then launched 226 of the 338 paths
+# that failed sign-off, and the moved reset synchroniser's output carries
+# two delay cells of the hold repair.
 set report [open $build/reports/balance_clock.rpt w]
 puts $report [column_report $partitions]
 close $report
