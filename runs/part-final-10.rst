@@ -135,3 +135,30 @@ mutants                    29 of 30, 20 of 20             29 of 30, 20 of 20
   was not in ``signoff/pending`` when the run was made, so the group failed
   rather than stayed open; it is listed now.
 - The run wrote its figures to ``runs/signoff.csv``.
+
+Clock pins over the slew limit
+------------------------------
+
+The final database was timed at TT on its extraction (``final.spef``) with
+the flow's SDC, in an STA session outside the flow. The 33 clock pins that
+sign-off counts over 60 ps are the register pins of three leaf nets of the
+fill pointers' first-stage clock (``u_fill_pointers.first_stage_clk``):
+
+===================================================== ======== ============ ============= ==========
+leaf net (driver BUFx12f)                             driver   registers    wire          slew (ps)
+===================================================== ======== ============ ============= ==========
+``clknet_4_1__leaf_u_fill_pointers.first_stage_clk``   32, 99   y 32 to 47   14.4 fF       68 to 73
+``clknet_4_4__leaf_u_fill_pointers.first_stage_clk``   53, 96   y 24 to 45   18.0 fF       70 to 72
+``clknet_4_5__leaf_u_fill_pointers.first_stage_clk``   54, 97   y 20 to 46   20.3 fF       up to 92.5
+===================================================== ======== ============ ============= ==========
+
+Positions are in um. Each leaf buffer stands 50 to 77 um north of its 10
+to 13 registers, so a strong buffer drives a long, resistive leaf wire; the
+load is under 27 fF in all. The tree is that of the clock tree stage. The
+next partition tree has to put these leaf buffers among their registers.
+
+The same session found 25 clock gate clock pins over 60 ps (78 to 95 ps),
+on two delay-buffer nets of the tree (``delaynet_38_clk``, 18 loads of the
+drain queue's entry gates, and ``delaynet_39_clk``, the skid rows' gates),
+each carrying 33 to 60 fF. They are not among the 33 pins of sign-off's
+item.

@@ -166,6 +166,65 @@ others                                 15         AXI selects, stream, registers
   and their captures, with delay cells of the hold repair on the same
   paths; the next top run has to balance those arrivals first.
 
+Clock paths of the two worst start points
+-----------------------------------------
+
+Both paths above were timed again with their clock paths expanded, in an
+STA session outside the flow on the final database, the flow's extraction
+of it (``eco.spef``), the slow views of ``part-final-10`` and sign-off's SDC
+at SS:
+
+- ``u_axi_write.source_q[1]`` is clocked through the east half of the
+  trunk, ``clktap_2`` and column 2's chain, then ``clkflop_2_1`` (BUFx4,
+  96.6 ps into 19.0 fF) and three levels of the ungated tree, at 708.4 ps.
+  ``entry0_q[118]`` is clocked through the west half, ``clktap_1``, the
+  column 1 clone of the entry 0 clock gate and a 144-pin leaf net, at
+  625.8 ps late and 536.4 ps early. The two paths share only the clk pin's
+  buffer and the trunk's root buffer (``clktrunk``), so the reconvergence
+  credit is 12.0 ps. The 172 ps of skew are 82.6 ps between the late
+  arrivals and 89.4 ps between the capture clock's late and early arrivals
+  (the SDC's derates of 1.05 and 0.95, and the early slews).
+- The data path of that endpoint takes 710 ps from the clock pin to the
+  OAI22x1 in front of the register, and the hold repair's HB3 cell behind
+  it 244.5 ps more, into 19.6 fF of wire: more than the path's miss of
+  222.4 ps.
+- ``u_core_reset_sync.u_second`` hangs directly on ``clkflop_2_1_net``, at
+  573.3 ps with 92.3 ps of slew at its clock pin; the clock gate it feeds
+  is clocked at 445.7 ps late and 390.9 ps early.
+
+Both registers sit on column 2's ungated tree, which the column balance
+stage changed after the tree stage. Its log reads, on the global route's
+parasitics::
+
+    worst slack max -159.23
+    tns max -15911.76
+    balance: u_axi_write.source_q\[1\]$_SDFF_PN0_ not moved (needs 159.2 ps, its inputs have 29.4 ps)
+    balance: u_core_reset_sync.u_second clocked 99.3 ps earlier at SS (needs 123.9 ps, its inputs have 883.5 ps) from clkflop_2_1_net
+    balance: u_regs.tbl_part_q\[2\]$_SDFFE_PN0P_ clocked 66.5 ps earlier at SS (needs 64.3 ps, its inputs have 190.6 ps) from clknet_0_clkflop_2_1_net
+    ...
+    balance: 4 registers clocked earlier
+    worst slack max -239.32
+    tns max -59794.94
+
+The early launch moved two registers onto the two root nets of column 2's
+ungated tree, whose drivers then took the wire out to them. Every other
+register of that tree, ``source_q`` among them, was clocked later, and setup
+at SS fell by 80.1 ps (TNS by 43.9 ns) in that one step. The early launch
+checks the setup slack of a moved register's inputs, but neither the load
+it adds to the net it joins nor hold on the moved register's outputs; the
+reset synchroniser's output now carries the two HB3 cells of the hold
+repair that are on the second path above (141.5 ps).
+
+The database of the hold repair at the global route (``ghold.odb``) holds
+7,098 HB delay cells, from both hold repairs: 6,331 drive under 5 um of net
+(half-perimeter of the pins) and 47 over 25 um; the 21 longest stand about
+midway between their driver and their load, with 29 to 37 um of net on
+each side.
+
+The column balance stage has no early launch from commit 9eb7ce2 on. The
+stages from the column balance on have not been run with that change, so
+its effect on setup and hold is not measured.
+
 Flat timing
 -----------
 

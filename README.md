@@ -251,7 +251,13 @@ The whole bench also gave the same port trace with and without it.
   the 338 failing endpoints, 226 start at the AXI stage's source select
   and 44 at the core reset synchroniser, and on both 170 to 180 ps of the
   cycle go to clock skew between launch and capture, beside delay cells of
-  the hold repair (`runs/top-final-10.rst`). The
+  the hold repair (`runs/top-final-10.rst`). Both start points sit on
+  column 2's ungated clock tree, and the column balance stage's early
+  launch had moved two registers onto that tree's root nets, which took
+  setup at the global route from -159.2 to -239.3 ps in one step. From
+  9eb7ce2 the flow has no early launch; the stages from the column balance
+  on have not been run with that change, so `top-final-10` is still the
+  top of record, made with it. The
   best so far, -83.9 ps, is `top-final-9`, on the partition without the
   intake tree; four attempts before it are recorded there. The top's ECO can
   now swap cells to SLVT without routing (`TOP_ECO=vt`), which has not been
@@ -279,7 +285,9 @@ The whole bench also gave the same port trace with and without it.
   already SLVT), hold -0.4 ps at FF into a row-buffer SRAM's address (no
   SLVT cell on the path to swap back), 28 slew pins at SS (six at about
   0.66 ns on the loads of one buffered `u_drain.line_select[0]` net, 51.5
-  fF of wire) and 33 clock pins over 60 ps at TT. Each needs new or
+  fF of wire) and 33 clock pins over 60 ps at TT, all on three leaf nets
+  of `u_fill_pointers.first_stage_clk` whose buffers stand 50 to 77 um
+  from their registers (`runs/part-final-10.rst`). Each needs new or
   resized cells and a route of the block, which the ECO no longer runs
   (below). The detailed route with the tree took 2 h 21 min against 69
   minutes without it, and where the router's first-pass violations lay was
