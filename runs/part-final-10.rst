@@ -162,3 +162,29 @@ on two delay-buffer nets of the tree (``delaynet_38_clk``, 18 loads of the
 drain queue's entry gates, and ``delaynet_39_clk``, the skid rows' gates),
 each carrying 33 to 60 fF. They are not among the 33 pins of sign-off's
 item.
+
+Trial ``part-leaf-1``: the leaf buffers moved to their registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage's database of this build (``part-cts-13``) already has
+the three buffers where the final one has them (y 95.8 to 98.8 um, registers
+at y 20 to 47 um), so the builder put them there. In an STA session outside
+the flow, at TT with the tree stage's placement estimates (clock wires as
+M5), the stage's database read 33 register clock pins over 60 ps, worst
+97.5 ps at ``u_fill_pointers.first_row[64]``, the same 33 pins as
+sign-off.
+
+The same session then ran the step that commit 6106432 adds to the clock
+tree stage after the builder, on that database: every leaf buffer more than
+20 um from the centre of its loads is moved there, and the block is
+legalised. It moved 13 leaf buffers, and the legaliser moved no cell more
+than 2.4 um. Afterwards no register clock pin was over 60 ps (worst
+39.1 ps, in the row buffer); ``first_row[64]`` read 18.6 ps of slew, and
+the clock of the three sample registers arrived 0.3 to 6.6 ps later
+(277.5 to 278.1, 269.8 to 270.1 and 272.1 to 278.7 ps). Setup read
++120.7 ps and hold +8.3 ps at TT after the move.
+
+In the flow the step runs before the gated branch balance and the
+repairs of the tree stage, not after them as in the trial, and the stages
+from the tree on have not been run with it, so its effect on the routed
+block is not measured.

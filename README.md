@@ -287,8 +287,12 @@ The whole bench also gave the same port trace with and without it.
   0.66 ns on the loads of one buffered `u_drain.line_select[0]` net, 51.5
   fF of wire) and 33 clock pins over 60 ps at TT, all on three leaf nets
   of `u_fill_pointers.first_stage_clk` whose buffers stand 50 to 77 um
-  from their registers (`runs/part-final-10.rst`). Each needs new or
-  resized cells and a route of the block, which the ECO no longer runs
+  from their registers (`runs/part-final-10.rst`). From 6106432 the
+  clock tree stage moves such leaf buffers to their registers; on the
+  tree stage's database of this build that left no register clock pin
+  over 60 ps (trial `part-leaf-1`), but the stages from the tree on have
+  not been run with it. Each of these misses needs a new tree, or new or
+  resized cells, and a route of the block, which the ECO no longer runs
   (below). The detailed route with the tree took 2 h 21 min against 69
   minutes without it, and where the router's first-pass violations lay was
   not read.
