@@ -184,7 +184,16 @@ the clock of the three sample registers arrived 0.3 to 6.6 ps later
 (277.5 to 278.1, 269.8 to 270.1 and 272.1 to 278.7 ps). Setup read
 +120.7 ps and hold +8.3 ps at TT after the move.
 
-In the flow the step runs before the gated branch balance and the
-repairs of the tree stage, not after them as in the trial, and the stages
-from the tree on have not been run with it, so its effect on the routed
-block is not measured.
+In the flow the step runs before the gated branch balance and the repairs
+of the tree stage, not after them as in the trial. The tree stage of
+commit 6106432 was therefore run itself on this build's placement database,
+at 6 threads in a scratch folder (``part-cts-14``, 17 minutes). It
+printed::
+
+    cts: 13 leaf buffers moved to their registers
+    cts: target 299.9 ps, 54 buffers, 41 gates moved up
+
+Its database, read in the same kind of session, gave the same figures as
+the trial: no register clock pin over 60 ps (worst 39.1 ps), setup
++120.7 ps and hold +8.3 ps at TT. The stages after the tree have not been
+run with the step, so its effect on the routed block is not measured.
