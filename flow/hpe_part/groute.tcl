@@ -36,7 +36,12 @@ puts "groute: before repair setup [format %.1f [lindex $before 0]] ps, tns [form
 # only their nets are routed again.
 global_route -start_incremental
 hold_clock_cells 1
-repair_design
+# The global route's parasitics read the slews of long nets low: this repair
+# found 29 slew misses in part-final-10 and left none, and the routed block
+# then had 28 pins over the 320 ps limit at SS in sign-off (the worst six at
+# about 0.66 ns on net7509, 51.5 fF of wire). The margins take the repair
+# down to 256 ps and 80% of each pin's capacitance limit.
+repair_design -slew_margin 20 -cap_margin 20
 # part-groute-4 met setup here within 2 ps at a margin of 5 ps, and the routed block then
 # read -32.7 ps in OpenROAD's extraction and -47.6 ps at sign-off: the margin covers that.
 repair_timing -setup -setup_margin 40 -repair_tns 100
