@@ -544,8 +544,10 @@ line return chain, the AXI write stage, the APB bridge and the registers.
   only to a chain whose node reports a line for the next cycle, and the chains
   alternate when both do. The W data select is kept as 32 flop copies, one per
   16 data bits, because one select net with 516 loads missed the 500 ps output
-  budget. The stage counts outstanding writes (AW accepted minus B received) in
-  12 bits. ``m_axi_bready`` comes from a flop and is high outside reset.
+  budget. The merge bus select is kept the same way, as 16 flop copies of the
+  two source bits, one per 35 bus bits: as one net with 1,102 loads it took
+  ten buffers and missed setup by up to 222.4 ps (sign-off, top-final-10). The stage
+  counts outstanding writes (AW accepted minus B received) in 12 bits. ``m_axi_bready`` comes from a flop and is high outside reset.
 - **Flush completion.** The top sets ``STATUS.FLUSH_DONE`` when all eight
   ``flush_done`` are high, the chain nodes and the AXI stage are empty and no
   write is outstanding. It ignores ``flush_done`` for eight edges after it
@@ -605,7 +607,11 @@ A second synchroniser of ``rst_n`` gates ``s_axis_tready``, ``m_axi_awvalid``,
 ``m_axi_wvalid`` and ``m_axi_bready``, so they fall with ``rst_n`` without
 waiting for a clock edge. It has its own copy because the core synchroniser's
 output has thousands of loads and would miss the port budgets. Both release at
-the same edge. What each reset clears and its minimum length are specified in
+the same edge. For the same reason the core synchroniser has a second copy of
+its output flop, on the same first stage, that drives only the enables of the
+clock gates that a synchronous reset opens; those enables are timed to the
+gate's early clock and missed setup by up to 162.2 ps (sign-off, top-final-10) behind the core reset's
+buffer tree. What each reset clears and its minimum length are specified in
 the HPE ports and registers document.
 
 Scan

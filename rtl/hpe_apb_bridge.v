@@ -34,13 +34,15 @@ wire bridge_reset_n;
 hpe_reset_sync u_apb_reset_sync (
     .clk         (pclk),
     .reset_in_n  (presetn),
-    .reset_out_n (apb_reset_n)
+    .reset_out_n (apb_reset_n),
+    .copy_out_n  ()
 );
 
 hpe_reset_sync u_bridge_reset_sync (
     .clk         (clk),
     .reset_in_n  (presetn),
-    .reset_out_n (bridge_reset_n)
+    .reset_out_n (bridge_reset_n),
+    .copy_out_n  ()
 );
 
 wire apb_reset = ~apb_reset_n;

@@ -2,6 +2,7 @@
 module hpe_axi_write (
     input  wire         clk,
     input  wire         reset,
+    input  wire         gate_reset,        // reset from its own flop, for clock gate enables
     input  wire         scan_en,
     input  wire         output_enable,     // low at once when rst_n is asserted
     input  wire         west_valid,
@@ -146,7 +147,33 @@ assign west_ready = source_q[0];
 assign east_ready = source_q[1];
 
 // MERGE BUS
-wire [550:0] bus_line = ({551{source_q[0]}} & west_line) | ({551{source_q[1]}} & east_line);
+// The merge bus select drives 1,102 AND gates. It is kept as 16 flop copies of
+// source_q, one for each 35 bits of the bus, instead of one net with a buffer
+// tree: sign-off of top-final-10 read 226 endpoints behind source_q failing
+// setup by up to 222.4 ps, through ten buffers of fanout 10 (710 ps).
+reg [31:0] bus_source_q;       // copy c in bits 2c+1:2c
+
+generate
+    for (copy = 0; copy < 16; copy = copy + 1) begin : gen_bus_source
+        (* keep *)
+        always @(posedge clk) begin
+            if (reset)
+                bus_source_q[2 * copy +: 2] <= 2'd0;
+            else
+                bus_source_q[2 * copy +: 2] <= source_next;
+        end
+    end
+endgenerate
+
+wire [550:0] bus_line;
+
+genvar bit_index;
+generate
+    for (bit_index = 0; bit_index < 551; bit_index = bit_index + 1) begin : gen_bus_bit
+        assign bus_line[bit_index] = (bus_source_q[2 * (bit_index / 35)] & west_line[bit_index])
+                                   | (bus_source_q[2 * (bit_index / 35) + 1] & east_line[bit_index]);
+    end
+endgenerate
 wire [33:0]  bus_base = region_base[34*bus_line[550:548] +: 34];
 wire [33:0]  bus_address = bus_base + {2'd0, bus_line[547:516]};
 wire [549:0] bus_entry = {bus_address, bus_line[515:0]};
@@ -224,7 +251,7 @@ wire count_clk;
 
 hpe_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      ((aw_fire_q ^ b_fire_q) | reset),
+    .enable      ((aw_fire_q ^ b_fire_q) | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
 );

@@ -2,6 +2,7 @@
 module hpe_broadcast (
     input  wire         clk,
     input  wire         reset,
+    input  wire         gate_reset,        // reset from its own flop, for clock gate enables
     input  wire         scan_en,
     input  wire         go,            // no stall and not in reset
     input  wire [511:0] in_data,
@@ -41,7 +42,7 @@ wire      second_clk;
 
 hpe_clock_gate u_second_gate (
     .clk         (clk),
-    .enable      ((issue_beat & split) | reset),
+    .enable      ((issue_beat & split) | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
 );

@@ -2,6 +2,7 @@
 module hpe_regs (
     input  wire         clk,
     input  wire         reset,
+    input  wire         gate_reset,        // reset from its own flop, for clock gate enables
     input  wire         scan_en,
     input  wire         access_request,
     input  wire         access_write,
@@ -149,7 +150,7 @@ wire irq_enable_clk;
 
 hpe_clock_gate u_irq_enable_gate (
     .clk         (clk),
-    .enable      (write_irq_enable | reset),
+    .enable      (write_irq_enable | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (irq_enable_clk)
 );
@@ -170,7 +171,7 @@ wire shift_clk;
 
 hpe_clock_gate u_seed_gate (
     .clk         (clk),
-    .enable      (write_seed | reset),
+    .enable      (write_seed | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (seed_clk)
 );
@@ -184,7 +185,7 @@ end
 
 hpe_clock_gate u_shift_gate (
     .clk         (clk),
-    .enable      (write_shift | reset),
+    .enable      (write_shift | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (shift_clk)
 );
@@ -209,14 +210,14 @@ generate
 
         hpe_clock_gate u_low_gate (
             .clk         (clk),
-            .enable      (write_low | reset),
+            .enable      (write_low | gate_reset),
             .test_enable (scan_en),
             .gated_clk   (low_clk)
         );
 
         hpe_clock_gate u_high_gate (
             .clk         (clk),
-            .enable      (write_high | reset),
+            .enable      (write_high | gate_reset),
             .test_enable (scan_en),
             .gated_clk   (high_clk)
         );
@@ -253,21 +254,21 @@ wire       line_count_clk;
 
 hpe_clock_gate u_keep_count_gate (
     .clk         (clk),
-    .enable      (|keep_increment | write_keep_count | reset),
+    .enable      (|keep_increment | write_keep_count | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (keep_count_clk)
 );
 
 hpe_clock_gate u_row_count_gate (
     .clk         (clk),
-    .enable      (|row_increment | write_row_count | reset),
+    .enable      (|row_increment | write_row_count | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (row_count_clk)
 );
 
 hpe_clock_gate u_line_count_gate (
     .clk         (clk),
-    .enable      (line_written | write_line_count | reset),
+    .enable      (line_written | write_line_count | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (line_count_clk)
 );
@@ -331,7 +332,7 @@ wire full_index_clk;
 
 hpe_clock_gate u_full_index_gate (
     .clk         (clk),
-    .enable      (|region_full_rise | reset),
+    .enable      (|region_full_rise | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (full_index_clk)
 );
@@ -369,28 +370,28 @@ wire tbl_tail_clk;
 
 hpe_clock_gate u_tbl_entry_gate (
     .clk         (clk),
-    .enable      (write_tbl_index | reset),
+    .enable      (write_tbl_index | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (tbl_entry_clk)
 );
 
 hpe_clock_gate u_tbl_offset_gate (
     .clk         (clk),
-    .enable      (write_tbl_offset | table_capture | reset),
+    .enable      (write_tbl_offset | table_capture | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (tbl_offset_clk)
 );
 
 hpe_clock_gate u_tbl_limit_gate (
     .clk         (clk),
-    .enable      (write_tbl_limit | table_capture | reset),
+    .enable      (write_tbl_limit | table_capture | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (tbl_limit_clk)
 );
 
 hpe_clock_gate u_tbl_tail_gate (
     .clk         (clk),
-    .enable      (table_capture | reset),
+    .enable      (table_capture | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (tbl_tail_clk)
 );

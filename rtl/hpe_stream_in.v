@@ -2,6 +2,7 @@
 module hpe_stream_in (
     input  wire         clk,
     input  wire         reset,
+    input  wire         gate_reset,        // reset from its own flop, for clock gate enables
     input  wire         scan_en,
     input  wire         advance,
     input  wire         enable,          // CTRL.ENABLE
@@ -57,7 +58,7 @@ hpe_clock_gate u_data_gate (
 
 hpe_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (advance | reset),
+    .enable      (advance | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
 );

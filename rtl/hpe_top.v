@@ -38,14 +38,18 @@ module hpe_top (
 // ================================================================
 
 wire core_reset_n;
+wire gate_reset_n;
 
-hpe_reset_sync u_core_reset_sync (
+hpe_reset_sync #(.COPY(1)) u_core_reset_sync (
     .clk         (clk),
     .reset_in_n  (rst_n),
-    .reset_out_n (core_reset_n)
+    .reset_out_n (core_reset_n),
+    .copy_out_n  (gate_reset_n)
 );
 
 wire reset = ~core_reset_n;
+// The same reset, from its own flop, for the clock gate enables alone.
+wire gate_reset = ~gate_reset_n;
 
 // A second synchroniser of rst_n gates only the port handshakes, so that its
 // output has a light load and reaches the stream and AXI pins within their
@@ -55,7 +59,8 @@ wire port_enable;
 hpe_reset_sync u_port_reset_sync (
     .clk         (clk),
     .reset_in_n  (rst_n),
-    .reset_out_n (port_enable)
+    .reset_out_n (port_enable),
+    .copy_out_n  ()
 );
 
 reg       in_reset;
@@ -112,6 +117,7 @@ wire         beat_last;
 hpe_stream_in u_stream_in (
     .clk             (clk),
     .reset           (reset),
+    .gate_reset      (gate_reset),
     .scan_en         (scan_en),
     .advance         (advance),
     .enable          (enable),
@@ -182,6 +188,7 @@ wire         bc_last;
 hpe_broadcast u_broadcast (
     .clk        (clk),
     .reset      (reset),
+    .gate_reset (gate_reset),
     .scan_en    (scan_en),
     .go         (go),
     .in_data    (radix_data),
@@ -580,6 +587,7 @@ wire         bresp_error;
 hpe_axi_write u_axi_write (
     .clk             (clk),
     .reset           (reset),
+    .gate_reset      (gate_reset),
     .scan_en         (scan_en),
     .output_enable   (port_enable),
     .west_valid      (col1_valid),
@@ -697,6 +705,7 @@ hpe_apb_bridge u_apb_bridge (
 hpe_regs u_regs (
     .clk               (clk),
     .reset             (reset),
+    .gate_reset        (gate_reset),
     .scan_en           (scan_en),
     .access_request    (access_request),
     .access_write      (access_write),

@@ -29,11 +29,14 @@ kinds. What is open is listed under "Open items".
 
 ## RTL freeze
 
-The RTL is frozen at commit 83b65e9. The partition's RTL has not changed since
-109b372, and the last change to the top (the register decode refuses an
-address with `paddr[1:0]` not zero) was called for by a failing test. Later
-RTL changes need a reason from a report, a review or a failing test, named in
-the commit.
+The partition's RTL has not changed since 109b372. The last change to the
+top was called for by the sign-off report of `top-final-10`: the merge bus
+select of the AXI write stage is kept as 16 flop copies, and the core reset
+synchroniser has a copy of its output flop for the clock gate enables that a
+synchronous reset opens (doc/spec.rst, Top). Before it, the register decode
+was mended to refuse an address with `paddr[1:0]` not zero (83b65e9), called
+for by a failing test. Later RTL changes need a reason from a report, a
+review or a failing test, named in the commit.
 
 | level | die (um) | core (um) | utilization |
 |---|---|---|---|
@@ -198,13 +201,17 @@ placed partition's abstract, and `check_withdrawn`. On a clean clone of
 3c58ff9 with an empty HOME it passed in 47 minutes on this machine, beside
 the partition's sign-off. Coverage there
 is 99.3% of lines and 98.6% of branches, and the mutation run catches 28 of
-30 mutants over all modules and 18 of 20 in control logic. Three survivors were each tried against the bench
-by hand and are equivalent at the ports: the clock edge of the port-enable
+30 mutants over all modules and 18 of 20 in control logic. On the RTL with
+the select and reset copies (`signoff run signoff/hpe_top.toml --only
+lock,coverage,mutants`, outside CI) coverage is the same and the run catches
+29 of 30 and 18 of 20. Its three survivors were each tried against the bench
+by hand, on the RTL before the copies, and are equivalent at the ports: the clock edge of the port-enable
 synchroniser's second stage (every signal it gates comes from a flop still
 held by the core reset), a restart of the flush walk while it walks (no
 second `bc_last` can reach a walking partition), and the reset of the top's
 flush-issue flag `last_issued_q` (the flush completion also needs every partition's
-`flush_done`, which a core reset clears). The fourth, a constant in the
+`flush_done`, which a core reset clears). The fourth survivor of the draw
+before the copies, a constant in the
 column-2 line node's second grant, changes only the idle class's test of the
 south input, which is reached only when north is idle and unmasked and then
 wins the pick. `yosys -s tests/cases/mutant_line_node/equiv.ys` proves the
@@ -328,7 +335,8 @@ The whole bench also gave the same port trace with and without it.
   work, in a scratch folder, and was stopped before placement.
 - Mutants: the top's mutation run catches 28 of 30 and 18 of 20, in the
   sign-off of `top-final-10` and in CI at 3c58ff9, with the four survivors
-  above.
+  above, and 29 of 30 and 18 of 20 on the RTL with the select and reset
+  copies, whose draw holds three of them.
   The partition's run catches 29 of 30 and 20 of 20. Its survivor, an
   inverted clock at deferral slot 3's clock gate, makes the slot load half a
   cycle early while it is still free. Every reader of the slot is masked by
