@@ -583,6 +583,14 @@ proc balance_ungated {parasitics stage} {
     }
     foreach column {0 1 2 3} {
       set sinks [downstream [ungated_root $column]]
+      # A column can be left with no ungated register: on the RTL with the merge
+      # bus select in 16 copies, column 3's only 2 spine loads were clock gates.
+      # Its chain then has nothing to balance.
+      set timed [lmap sink $sinks {expr {[dict exists $arrivals(slow) $sink] ? $sink : [continue]}}]
+      if {![llength $timed]} {
+        puts [format "%s: round %d, column %d, no ungated register, chain left as it is" $stage $round $column]
+        continue
+      }
       foreach corner {slow fast} {
         set times {}
         foreach sink $sinks {
