@@ -171,6 +171,11 @@ top-groute-22  83b65e9 hpe_top   global route  -96.7   -1,080   -31.3  9        
 top-ghold-12   83b65e9 hpe_top   global route  -249.5  -9,925   +6.4   9          --    85% of die      top-final-10.rst
 top-route-13   83b65e9 hpe_top   detail route  -222.4  -19,500  -8.5   --         15    85% of die      top-final-10.rst
 top-final-10   83b65e9 hpe_top   sign-off      -227.2  -19,370  -7.5   --         15    85% of die      top-final-10.rst
+part-cts-15    109b372 hpe_part  clock tree    -0.1    -0.1     +7.7   not run    --    55.7% of core   part-final-11.rst
+part-groute-19 109b372 hpe_part  global route  +10.9   0        -0.8   0          --    56.2% of core   part-final-11.rst
+part-route-10  109b372 hpe_part  detail route  +6.9    --       -3.4   --         10    56.2% of core   part-final-11.rst
+part-eco-9     109b372 hpe_part  ECO, Vt swaps +14.8   0        -3.4   --         0     56.2% of core   part-final-11.rst
+part-final-11  109b372 hpe_part  sign-off      +2.4    0        -3.4   --         0     56.2% of core   part-final-11.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 429.3 um
@@ -336,3 +341,7 @@ from its floorplan on the RTL of 83b65e9 at 12 threads, on the views of
 ``part-route-9``'s routed partition; the setup and hold of
 ``top-route-13`` are the ECO rounds' first lines on the routed top's
 extraction, each with one corner loaded.
+The ``part-cts-15`` to ``part-final-11`` rows are the partition built again
+from its placed database with the clock tree stage of 6106432 and the
+global route stage of cff9f60 at 12 threads; their figures are read as
+those of ``part-route-9`` and ``part-eco-8``.

@@ -10,22 +10,20 @@ level (the spine, `hpe_top`) and eight copies of one hardened partition
 (`hpe_part`), each with eight `fakeram_256x64` row-buffer macros and one
 `fakeram7_128x64` table macro, 72 SRAMs in all.
 
-![routed partition (`part-final-10`), nine SRAMs below the logic](runs/hpe_part_final.png)
+![routed partition (`part-final-11`), nine SRAMs below the logic](runs/hpe_part_final.png)
 
-**Status: not signed off.** Both levels were laid out again on the
-current RTL and signed off: `part-final-10` and `top-final-10` are
-SIGNOFF OPEN, every open item in `signoff/pending` and
-under "Sign-off results" below. The partition, now with the intake tree
-and an ECO of Vt swaps alone, misses setup by 2.2 ps and hold by 0.4 ps,
-has 28 slew pins at SS and 33 clock pins over the clock slew limit at TT.
-The top
-misses setup by 227.2 ps at SS and 49.0 ps at TT and hold by 7.5 ps at
-FF, has 67 slew pins, port-register skew and clock slew misses, 15 router
-markers and one LVS short; the best top so far, `top-final-9` (-83.9 ps),
-was built on the partition without the intake tree and on the RTL before
-the register decode was mended (83b65e9). The rate with two rows per
-partition and beat misses the 4.0 rows per cycle target on two stream
-kinds. What is open is listed under "Open items".
+**Status: not signed off.** The partition was laid out again from its
+clock tree stage (`part-final-11`) and is SIGNOFF OPEN on one hold miss
+alone: -3.4 ps at FF on one SRAM data input, with setup, slew and clock
+slew met. The top of record, `top-final-10`, is SIGNOFF OPEN: it misses
+setup by 227.2 ps at SS and 49.0 ps at TT and hold by 7.5 ps at FF, has 67
+slew pins, port-register skew and clock slew misses, 15 router markers and
+one LVS short. It was built on the RTL of 83b65e9 and on the views of
+`part-final-10`; the top RTL has changed since (merge bus select and reset
+copies, "RTL freeze"), and the top has not been laid out or signed off on
+that RTL or on `part-final-11`. The rate with two rows per partition and
+beat misses the 4.0 rows per cycle target on two stream kinds. What is
+open is listed in `signoff/pending` and under "Open items".
 
 ## RTL freeze
 
@@ -52,13 +50,13 @@ review or a failing test, named in the commit.
 | rate, at most two rows per partition and beat: two partitions with pointers in step | 4.0 rows/cycle | 3.200, **missed** (`rate_in_step`, the lower of two in-step streams) | bench `pairs`, 83b65e9 |
 | rate, at most two rows per partition and beat: pairs to a radix partition drawn anew each beat | 4.0 rows/cycle | 3.087, **missed** (`rate_pairs_spread`, the lowest of 27 windows over nine seeds; 3.106 at the bench's own seed) | bench `pairs`, 835ff95, run `bench-3` |
 | latency, last row in to line out | at most 16 cycles | 14 | bench `latency`, 53e1fa6 |
-| partition utilization | 56% | 53.6% placed, 56.4% at global route, 56.37% at sign-off (`make check-floorplan-part`) | part-place-11, part-groute-18, part-final-10 |
+| partition utilization | 56% | 53.6% placed, 56.2% at global route, 56.21% at sign-off (`make check-floorplan-part`) | part-place-11, part-groute-19, part-final-11 |
 | partition aspect ratio | at most 1.5:1 | 1.48 (122.4 x 181.2 um core) | part-place-3 |
 | top channels between partitions | at most 10 um | 7.236 um (`make check-channels`) | top-place-3, top-final-10 |
-| setup at 1.0 GHz, slow corner | slack >= 0 | partition -2.2 ps at sign-off (3 endpoints, TNS -3.0 ps); top -227.2 ps at sign-off (325 endpoints, TNS -19.37 ns), -49.0 ps at TT; the best top so far is `top-final-9` (-83.9 ps, on the partition without the intake tree) | part-final-10 (3df3764), top-final-10 |
-| hold, every corner | slack >= 0 | partition -0.4 ps at FF (1 endpoint), met at TT and SS; top -7.5 ps at FF (6 endpoints), met at TT and SS | part-final-10, top-final-10 |
+| setup at 1.0 GHz, slow corner | slack >= 0 | partition +2.4 ps at sign-off; top -227.2 ps at sign-off (325 endpoints, TNS -19.37 ns), -49.0 ps at TT; the best top so far is `top-final-9` (-83.9 ps, on the partition without the intake tree) | part-final-11, top-final-10 |
+| hold, every corner | slack >= 0 | partition -3.4 ps at FF (1 endpoint), met at TT and SS; top -7.5 ps at FF (6 endpoints), met at TT and SS | part-final-11, top-final-10 |
 | SLVT share | at most 32% of cells | 4.39% partition, 1.32% top, 3.99% overall (`make check-slvt` on the final databases) | part-final-10, top-final-10 |
-| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.63% VDD, 0.44% VSS; top 0.54% VDD, 0.50% VSS (sign-off) | part-final-10, top-final-10 |
+| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.64% (worst rail); top 0.54% VDD, 0.50% VSS (sign-off) | part-final-11, top-final-10 |
 | no `fakeram_256x128` | none in any netlist, DEF or GDS | none (`make check-withdrawn`) | CI |
 | cells | about 20,000 a partition, 16,000 top | 35,815 a partition, 35,401 top at synthesis and placement | part-place-3, top-place-3 |
 
@@ -75,29 +73,26 @@ Each run below is `signoff run` on the final databases in `func` and
 `shift`, every group with `--record`. Every failing item is in
 `signoff/pending` with its figure.
 
-**hpe_part, run `part-final-10`: SIGNOFF OPEN, 25 checks passed.** The layout run of the
-current RTL with the intake tree in the flow (`runs/part-route-9.rst`),
-then the ECO stage of commit 399e4a8, which repairs by swaps between LVT
-and SLVT twins and routes nothing (`PART_ECO=vt`, `runs/part-final-10.rst`).
-`signoff run signoff/hpe_part.toml --record -j 6`, every group, at commit
-86986a3: 25 passed, slack, clocks and electrical open. The first run, at
-3df3764, failed on clocks, since the clock slew item was listed only after
-it; its figures were the same.
+**hpe_part, run `part-final-11`: SIGNOFF OPEN, 27 groups passed.** The
+partition built again from its placed database (RTL of 109b372) with the
+clock tree stage of 6106432, which moves each leaf buffer more than 20 um
+from its registers to them, and the global route stage of cff9f60, whose
+design repair keeps 20% slew and capacitance margins, then the ECO of Vt
+swaps alone (`PART_ECO=vt`; `runs/part-final-11.rst`). `signoff run
+signoff/hpe_part.toml --record -j 6`, every group, at commit b5d1d70: 27
+passed, slack open.
 
 | class | item | figure |
 |---|---|---|
-| timing | slack | setup -2.2 ps at SS in func (3 endpoints, TNS -3.0 ps, `ln_ready` into the clock gate enable of line FIFO entry 1); hold -0.4 ps at FF (1 endpoint, `u_row_buffer.gen_bank[0].address[4]` into its SRAM's `addr_in[4]`) |
-| timing | electrical | 28 pins over the 320 ps slew limit at SS, 19 at TT, 25 at FF; the worst six, about 0.66 ns, are loads of one buffered net (`u_drain.line_select[0]`, 51.5 fF of wire) |
-| timing | clocks | 33 of 7,637 clock pins over 60 ps of slew at TT (worst 92.5 ps, `u_fill_pointers.first_row[64]`) |
+| timing | slack | hold -3.4 ps at FF in both modes (1 of 16,041 endpoints, `u_row_buffer.gen_bank[3].write_data[92]` into its SRAM's `wd_in[28]`), met at TT and SS; setup +2.4 ps at SS |
 
-The intake inputs, which failed `part-final-9` by 34.8 ps, pass. Routing,
-LVS, DRC (50 windows), IR drop (0.63% VDD, 0.44% VSS), power (28.4 mW),
-bench, coverage, mutants (29 of 30, 20 of 20), gate-level simulation,
-equivalence and RTL match pass. The run before it, `part-final-9` (the ECO
-with new cells and rerouting, on the partition without the intake tree),
-was SIGNOFF OPEN with setup -34.8 ps at the intake inputs and 2 slew pins
-at FF; its record is in `runs/part-route-8.rst` and
-`runs/part-reconnect-1.rst`.
+Against `part-final-10` the 28 slew pins and the 33 clock pins over 60 ps
+are gone (worst clock slew 47.2 ps at TT), and setup at SS went from -2.2
+to +2.4 ps; hold at FF went from -0.4 to -3.4 ps. Routing, LVS, DRC (50
+windows), IR drop (0.64%), power (28.4 mW), bench, coverage, mutants (29
+of 30, 20 of 20), gate-level simulation, equivalence and RTL match pass.
+The run before it, `part-final-10`, was SIGNOFF OPEN on slack, clocks and
+electrical (`runs/part-final-10.rst`).
 
 **hpe_top, run `top-final-10`: SIGNOFF OPEN, 22 checks passed.** The top built again from
 its floorplan on the RTL of 83b65e9, its stages up to the detailed route on
@@ -142,7 +137,7 @@ with `top-final-10`.
 
 The four-state run and the partition's scan check were last run on the
 placed partition in CI at d6ac9e0, and passed; the partition's floorplan
-check passes on `part-final-10` (56.37%).
+check passes on `part-final-11` (56.21%).
 
 **Flat timing** (`make check-flat`) on `part-final-10` and
 `top-final-10` fails: setup -252.34 ps at SS and -72.59 ps at TT at the
@@ -244,9 +239,14 @@ The whole bench also gave the same port trace with and without it.
   exactly to their limit (specification, Rate, Pointers in step). No change
   to the architecture has been made for it. Both goals are in
   `signoff/pending`.
-- Layout of the current RTL: both levels were laid out again on it and
-  signed off, `part-final-10` and `top-final-10`, neither passing (see
-  "Sign-off results"). The top's hold repair at the global route ran with
+- Layout of the current RTL: the partition's RTL is that of
+  `part-final-11`. The top was last laid out and signed off on the RTL of
+  83b65e9 (`top-final-10`, on the views of `part-final-10`); the merge bus
+  select and reset copies of 20ed13b have been through the bench,
+  coverage, mutation and four-state runs and the top's synthesis, but not
+  through a layout or the top's sign-off. A top run on that RTL and on
+  `part-final-11`'s routed views was started from the floorplan and had
+  not passed its global route stage at this record (below). The top's hold repair at the global route ran with
   `flow/eco_nets.tcl` before 399e4a8 appended the Vt swap procedures, which
   it does not call; its database was marked current by file date rather
   than built again (`runs/top-final-10.rst`), so a build from empty folders
@@ -264,7 +264,10 @@ The whole bench also gave the same port trace with and without it.
   setup at the global route from -159.2 to -239.3 ps in one step. From
   9eb7ce2 the flow has no early launch; the stages from the column balance
   on have not been run with that change, so `top-final-10` is still the
-  top of record, made with it. The
+  top of record, made with it. From 20ed13b the RTL keeps the merge bus
+  select in 16 flop copies and drives the clock gate enables from a copy
+  of the reset synchroniser's output flop, so that neither start point
+  needs a deep buffer tree; neither change has been laid out. The
   best so far, -83.9 ps, is `top-final-9`, on the partition without the
   intake tree; four attempts before it are recorded there. The top's ECO can
   now swap cells to SLVT without routing (`TOP_ECO=vt`), which has not been
@@ -285,24 +288,15 @@ The whole bench also gave the same port trace with and without it.
   of a partition, and 9 markers lie on M3 between signal wires and the
   supply rails in the spine; LVS finds one short (VDD, `_11833_`,
   `m_axi_awaddr[34]`, `m_axi_awaddr[35]`). `top-final-9` routed with none.
-- Partition timing (`part-final-10`): the intake inputs, -34.8 ps in
-  `part-final-9`, are met with the intake tree (`PART_INTAKE_TREE=2`,
-  `runs/part-intake-tree.rst`). Left: setup -2.2 ps at SS from `ln_ready`
-  into the clock gate enables of the line FIFO (all cells on the path
-  already SLVT), hold -0.4 ps at FF into a row-buffer SRAM's address (no
-  SLVT cell on the path to swap back), 28 slew pins at SS (six at about
-  0.66 ns on the loads of one buffered `u_drain.line_select[0]` net, 51.5
-  fF of wire) and 33 clock pins over 60 ps at TT, all on three leaf nets
-  of `u_fill_pointers.first_stage_clk` whose buffers stand 50 to 77 um
-  from their registers (`runs/part-final-10.rst`). From 6106432 the
-  clock tree stage moves such leaf buffers to their registers; on the
-  tree stage's database of this build that left no register clock pin
-  over 60 ps (trial `part-leaf-1`), but the stages from the tree on have
-  not been run with it. Each of these misses needs a new tree, or new or
-  resized cells, and a route of the block, which the ECO no longer runs
-  (below). The detailed route with the tree took 2 h 21 min against 69
-  minutes without it, and where the router's first-pass violations lay was
-  not read.
+- Partition timing (`part-final-11`): one hold miss, -3.4 ps at FF from
+  `u_row_buffer.gen_bank[3].write_data[92]` into its SRAM's `wd_in[28]`.
+  Its register is LVT, which has no slower twin in the flow's libraries,
+  so the Vt-swap ECO cannot repair it; a delay cell needs the ECO that
+  routes again (`PART_ECO=1`, below), which was not run. The slew and
+  clock slew misses of `part-final-10` are gone with the leaf buffer step
+  of the clock tree stage (6106432) and the margins of the global route's
+  design repair (cff9f60); the detailed route took 2 h 22 min
+  (`runs/part-final-11.rst`).
 - Hand-off timing model of the top (`make handoff` on `top-final-9`): at
   FF its `clk` latency gives a maximum of 194.0 ps below its own minimum
   of 304.5 ps, and at TT the maximum fall is below the minimum; flat
