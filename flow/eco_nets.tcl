@@ -319,6 +319,63 @@ proc swap_vt_hold {hold_margin setup_margin} {
   return $swapped
 }
 
+# Hold, last: where a hold miss at the fast corner has no data cell left to
+# swap, the clock buffer that drives the capture pin becomes SLVT, so that the
+# capture clock comes earlier. A buffer of the tree (clkbuf_*, delaybuf_*,
+# clkbal_*) is swapped only if it is LVT, and the swap is kept only if the
+# design's worst hold at FF gets better and its worst setup at SS stays at or
+# above the lower of its value before and the setup margin (ps). In
+# part-final-11 the one miss (-3.4 ps, a row-buffer register into its SRAM's
+# wd_in[28]) was captured through clkbuf_leaf_26_clk, an LVT BUFx12f with
+# 51.5 fF of load; as SLVT, in an STA session on the final database, hold
+# there read +0.8 ps and setup at SS did not move.
+proc swap_vt_capture_clock {setup_margin} {
+  set swapped {}
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  foreach path [paths_below min fast 0.0] {
+    lassign $path end slack drivers
+    # By the database's names: a bus pin of an SRAM is not found with its
+    # brackets escaped, as pin_by_name does.
+    set name [string range $end 0 [expr {[string last / $end] - 1}]]
+    set db_inst [[ord::get_db_block] findInst $name]
+    if {$db_inst eq "NULL"} {
+      set db_inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$db_inst eq "NULL"} {
+      error "swap_vt_capture_clock: no instance for $end"
+    }
+    set buffer ""
+    foreach iterm [$db_inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [regexp {^(clkbuf|delaybuf|clkbal)} [[$driver getInst] getName]]} {
+          set buffer [[$driver getInst] getName]
+        }
+      }
+    }
+    if {$buffer eq "" || [dict exists $swapped $buffer]} continue
+    set cell [get_name [get_lib_cells -of_objects [cell_by_name $buffer]]]
+    set twin [vt_twin $cell SL]
+    if {$twin eq ""} continue
+    set hold_before [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+    set setup_before [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+    replace_cell [cell_by_name $buffer] $twin
+    set hold_after [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+    set setup_after [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+    if {$hold_after <= $hold_before || $setup_after < min($setup_before, $setup_margin)} {
+      replace_cell [cell_by_name $buffer] $cell
+      puts [format "swap_vt_capture_clock: %s, %s not kept (hold %.1f to %.1f ps, setup %.1f to %.1f ps)" \
+        $end $buffer $hold_before $hold_after $setup_before $setup_after]
+      continue
+    }
+    puts [format "swap_vt_capture_clock: %s, %s %s to %s (hold %.1f to %.1f ps, setup %.1f to %.1f ps)" \
+      $end $buffer $cell $twin $hold_before $hold_after $setup_before $setup_after]
+    dict set swapped $buffer SL
+  }
+  return $swapped
+}
+
 # Slew: the driver of each pin over its limit becomes SLVT.
 proc swap_vt_slew {} {
   set swapped {}

@@ -122,9 +122,10 @@ if {$eco_mode eq "0"} {
     # Margins as in the repair below: setup 20 ps, hold 11 ps.
     set setup_swaps [swap_vt_setup 20 4000]
     set hold_swaps [swap_vt_hold 11 20]
+    set capture_swaps [swap_vt_capture_clock 20]
     set after [slacks]
     set changed [vt_swap_changes $old_pins $old_cells]
-    puts "eco: Vt swaps, [dict size $slew_swaps] slew drivers, [dict size $setup_swaps] on setup paths, [dict size $hold_swaps] back to LVT on hold paths, $changed cells changed"
+    puts "eco: Vt swaps, [dict size $slew_swaps] slew drivers, [dict size $setup_swaps] on setup paths, [dict size $hold_swaps] back to LVT on hold paths, [dict size $capture_swaps] capture clock buffers, $changed cells changed"
     puts "eco: after the swaps setup [format %.1f [lindex $after 0]] ps (TNS [format %.1f [lindex $after 1]]), hold [format %.1f [lindex $after 2]] ps (TNS [format %.1f [lindex $after 3]])"
 }
 if {$eco_enabled && ($timing_repair || [dict size $marker_nets] > 0 || $clock_port_loads > 1)} {

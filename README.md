@@ -245,8 +245,9 @@ The whole bench also gave the same port trace with and without it.
   select and reset copies of 20ed13b have been through the bench,
   coverage, mutation and four-state runs and the top's synthesis, but not
   through a layout or the top's sign-off. A top run on that RTL and on
-  `part-final-11`'s routed views was started from the floorplan and had
-  not passed its global route stage at this record (below). The top's hold repair at the global route ran with
+  `part-final-11`'s routed views was started from the floorplan and was in
+  its detailed route when this record was written; its stage figures are
+  not recorded here. The top's hold repair at the global route ran with
   `flow/eco_nets.tcl` before 399e4a8 appended the Vt swap procedures, which
   it does not call; its database was marked current by file date rather
   than built again (`runs/top-final-10.rst`), so a build from empty folders
@@ -291,8 +292,13 @@ The whole bench also gave the same port trace with and without it.
 - Partition timing (`part-final-11`): one hold miss, -3.4 ps at FF from
   `u_row_buffer.gen_bank[3].write_data[92]` into its SRAM's `wd_in[28]`.
   Its register is LVT, which has no slower twin in the flow's libraries,
-  so the Vt-swap ECO cannot repair it; a delay cell needs the ECO that
-  routes again (`PART_ECO=1`, below), which was not run. The slew and
+  so the Vt-swap ECO cannot repair it by a data cell. From the commit
+  after b7f3e80 the ECO stage swaps the LVT clock buffer that drives such
+  a capture pin to SLVT (`swap_vt_capture_clock` in `flow/eco_nets.tcl`);
+  its first round, run alone on `part-route-10`'s database in a scratch
+  folder, swapped `clkbuf_leaf_26_clk` and read hold +0.8 ps at FF and
+  setup +14.8 ps at SS. The stage has not been run in the build, nor the
+  partition signed off with it. The slew and
   clock slew misses of `part-final-10` are gone with the leaf buffer step
   of the clock tree stage (6106432) and the margins of the global route's
   design repair (cff9f60); the detailed route took 2 h 22 min
