@@ -607,12 +607,16 @@ A second synchroniser of ``rst_n`` gates ``s_axis_tready``, ``m_axi_awvalid``,
 ``m_axi_wvalid`` and ``m_axi_bready``, so they fall with ``rst_n`` without
 waiting for a clock edge. It has its own copy because the core synchroniser's
 output has thousands of loads and would miss the port budgets. Both release at
-the same edge. For the same reason the core synchroniser has a second copy of
-its output flop, on the same first stage, that drives only the enables of the
-clock gates that a synchronous reset opens; those enables are timed to the
-gate's early clock and missed setup by up to 162.2 ps (sign-off, top-final-10) behind the core reset's
-buffer tree. What each reset clears and its minimum length are specified in
-the HPE ports and registers document.
+the same edge unless one first stage resolves a cycle late. For the same reason
+the core synchroniser has a second chain of two flops of its own, and its
+output is released when either chain releases, so no later than the core
+reset. It drives only the enables of the clock gates that a synchronous reset
+opens. A clock gate held open in the cycle after the core reset's release would
+load registers that are not enabled. Those enables are timed to the gate's
+early clock and missed setup by up to 162.2 ps (sign-off, top-final-10) behind
+the core reset's buffer tree. The copy's first stage feeds only its second, as
+every synchroniser's does. What each reset clears and its minimum length are
+specified in the HPE ports and registers document.
 
 Scan
 ----

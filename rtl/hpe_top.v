@@ -48,12 +48,12 @@ hpe_reset_sync #(.COPY(1)) u_core_reset_sync (
 );
 
 wire reset = ~core_reset_n;
-// The same reset, from its own flop, for the clock gate enables alone.
+// From a second chain, released no later than reset, for the clock gate enables alone.
 wire gate_reset = ~gate_reset_n;
 
 // A second synchroniser of rst_n gates only the port handshakes, so that its
 // output has a light load and reaches the stream and AXI pins within their
-// budgets. Both release on the same edge.
+// budgets. Both release on the same edge unless one first stage resolves late.
 wire port_enable;
 
 hpe_reset_sync u_port_reset_sync (

@@ -71,9 +71,9 @@ reason = "request and acknowledge toggles of the APB bridge, and the level inter
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second", "u_core_reset_sync.gen_copy.u_copy", "u_port_reset_sync.u_first", "u_port_reset_sync.u_second"]
+to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second", "u_core_reset_sync.gen_copy.u_copy_first", "u_core_reset_sync.gen_copy.u_copy", "u_port_reset_sync.u_first", "u_port_reset_sync.u_second"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the core and port-enable synchronisers (the core one with a copy of its second flop for clock gate enables)"
+reason = "rst_n is asserted asynchronously and released through the core and port-enable synchronisers (the core one with a second chain of its own for clock gate enables)"
 
 [[crossing]]
 scheme = "reset"

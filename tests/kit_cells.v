@@ -1,4 +1,4 @@
-// Behavioural models of the two ASAP7 cells that the RTL instantiates, for the four-state run.
+// Behavioural models of the four ASAP7 cells that the RTL instantiates, for the four-state run.
 
 // Clock gate with its latch open while CLK is low.
 module ICGx1_ASAP7_75t_L (
@@ -35,5 +35,26 @@ always @(posedge CLK or negedge RESETN or negedge SETN)
         QN <= 1'b1;
     else
         QN <= ~D;
+
+endmodule
+
+// Two-input OR.
+module OR2x2_ASAP7_75t_L (
+    output wire Y,
+    input  wire A,
+    input  wire B
+);
+
+assign Y = A | B;
+
+endmodule
+
+// Buffer.
+module BUFx4_ASAP7_75t_L (
+    output wire Y,
+    input  wire A
+);
+
+assign Y = A;
 
 endmodule
