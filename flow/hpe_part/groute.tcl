@@ -41,7 +41,25 @@ hold_clock_cells 1
 # then had 28 pins over the 320 ps limit at SS in sign-off (the worst six at
 # about 0.66 ns on net7509, 51.5 fF of wire). The margins take the repair
 # down to 256 ps and 80% of each pin's capacitance limit.
+# scan_en's case is lifted for this repair too, as at placement: repair_design
+# leaves a constant net alone, and placement's buffer tree of scan_en, read on
+# routed wires after the clock tree, put two clock gates' SE pins at 321 ps
+# against the 320 ps limit at FF in sign-off. The clock gates are held with the
+# tree, and a held SE pin takes no buffer ahead of it (RSZ-3006), so they are
+# let go for this repair alone: it resizes only the drivers of signal nets, and
+# a clock gate drives a clock net.
+set clock_gates [lsearch -all -inline -glob -index 1 \
+    [lmap inst [clock_cells] {list $inst [[$inst getMaster] getName]}] ICG*]
+foreach gate $clock_gates {
+    [lindex $gate 0] setDoNotTouch 0
+}
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+foreach gate $clock_gates {
+    [lindex $gate 0] setDoNotTouch 1
+}
+puts "groute: [llength $clock_gates] clock gates let go for the design repair"
 # part-groute-4 met setup here within 2 ps at a margin of 5 ps, and the routed block then
 # read -32.7 ps in OpenROAD's extraction and -47.6 ps at sign-off: the margin covers that.
 repair_timing -setup -setup_margin 40 -repair_tns 100
