@@ -176,6 +176,10 @@ part-groute-19 109b372 hpe_part  global route  +10.9   0        -0.8   0        
 part-route-10  109b372 hpe_part  detail route  +6.9    --       -3.4   --         10    56.2% of core   part-final-11.rst
 part-eco-9     109b372 hpe_part  ECO, Vt swaps +14.8   0        -3.4   --         0     56.2% of core   part-final-11.rst
 part-final-11  109b372 hpe_part  sign-off      +2.4    0        -3.4   --         0     56.2% of core   part-final-11.rst
+part-groute-20 109b372 hpe_part  global route  +10.9   0        -7.4   0          --    56.2% of core   part-final-12.rst
+part-route-11  109b372 hpe_part  detail route  +7.9    --       -14.3  --         10    56.2% of core   part-final-12.rst
+part-eco-10    109b372 hpe_part  ECO, Vt swaps +20.1   0        -10.1  --         0     56.2% of core   part-final-12.rst
+part-final-12  109b372 hpe_part  sign-off      +2.7    0        -10.1  --         0     56.2% of core   part-final-12.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 429.3 um
@@ -345,3 +349,8 @@ The ``part-cts-15`` to ``part-final-11`` rows are the partition built again
 from its placed database with the clock tree stage of 6106432 and the
 global route stage of cff9f60 at 12 threads; their figures are read as
 those of ``part-route-9`` and ``part-eco-8``.
+The ``part-groute-20`` to ``part-final-12`` rows are ``make final-part`` from
+empty build folders on a new machine, with the global route stage of
+1981e27 and the ECO stage of 8d91e1b at 12 threads; its placement and
+clock tree repeated ``part-place-11`` and ``part-cts-15`` figure for
+figure, and are not given rows of their own.

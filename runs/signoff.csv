@@ -13,18 +13,18 @@ hpe_part,bench_region_wait_beats_in,15
 hpe_part,bench_region_wait_lines_out,5
 hpe_part,bench_tbl_access_idle_ns,60
 hpe_part,bench_tbl_access_ns,60
-hpe_part,cell_area_um2,6383.82
+hpe_part,cell_area_um2,6387.13
 hpe_part,core_area_um2,22168.7
 hpe_part,die_area_um2,22234.8
 hpe_part,excepted_endpoints,0
 hpe_part,exceptions,2
-hpe_part,hold_slack_ns,-0.003374
+hpe_part,hold_slack_ns,-0.010086
 hpe_part,period_ns,1
-hpe_part,power_mw,28.3913
-hpe_part,setup_slack_ns,0.002396
+hpe_part,power_mw,28.4003
+hpe_part,setup_slack_ns,0.002669
 hpe_part,synth_cells,35806
 hpe_part,timed_endpoints,33348
-hpe_part,wire_length_um,448198
+hpe_part,wire_length_um,448088
 hpe_top,bench_apb_transfer_pclk,5
 hpe_top,bench_cycles,165127
 hpe_top,bench_latency_cycles,14

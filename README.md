@@ -10,28 +10,34 @@ level (the spine, `hpe_top`) and eight copies of one hardened partition
 (`hpe_part`), each with eight `fakeram_256x64` row-buffer macros and one
 `fakeram7_128x64` table macro, 72 SRAMs in all.
 
-![routed partition (`part-final-11`), nine SRAMs below the logic](runs/hpe_part_final.png)
+![routed partition (`part-final-12`), nine SRAMs below the logic](runs/hpe_part_final.png)
 
-**Status: not signed off.** The partition was laid out again from its
-clock tree stage (`part-final-11`) and is SIGNOFF OPEN on one hold miss
-alone: -3.4 ps at FF on one SRAM data input, with setup, slew and clock
-slew met. The top of record, `top-final-10`, is SIGNOFF OPEN: it misses
+**Status: not signed off.** The partition was built again from empty
+folders with the scan enable repaired at the global route
+(`part-final-12`) and is SIGNOFF FAIL: two pins over the slew limit at SS
+on the net of a hold delay cell, listed in `signoff/pending`, and hold
+-10.1 ps at FF on one SRAM data input; setup and clock slew are met, and
+the clock gates' scan enable pins are within the slew limit. The top of record, `top-final-10`, is SIGNOFF OPEN: it misses
 setup by 227.2 ps at SS and 49.0 ps at TT and hold by 7.5 ps at FF, has 67
 slew pins, port-register skew and clock slew misses, 15 router markers and
 one LVS short. It was built on the RTL of 83b65e9 and on the views of
 `part-final-10`; the top RTL has changed since (merge bus select and reset
-copies, "RTL freeze"), and the top has not been laid out or signed off on
-that RTL or on `part-final-11`. The rate with two rows per partition and
+copies and the reset copy's own chain, "RTL freeze"), and the top has not
+been laid out or signed off on that RTL or on `part-final-11` or
+`part-final-12`, so its record in `runs/signoff.csv` is that of
+`top-final-10`. The rate with two rows per partition and
 beat misses the 4.0 rows per cycle target on two stream kinds. What is
 open is listed in `signoff/pending` and under "Open items".
 
 ## RTL freeze
 
 The partition's RTL has not changed since 109b372. The last change to the
-top was called for by the sign-off report of `top-final-10`: the merge bus
-select of the AXI write stage is kept as 16 flop copies, and the core reset
-synchroniser has a copy of its output flop for the clock gate enables that a
-synchronous reset opens (doc/spec.rst, Top). Before it, the register decode
+top (8155e20) makes the core reset synchroniser's copy for the clock gate
+enables a chain of two flops of its own, released no later than the core
+reset, since the sign-off's crossings group allows a synchroniser's first
+stage to feed one flop alone. Before it, called for by the sign-off report of
+`top-final-10`, the merge bus select of the AXI write stage was kept as 16
+flop copies and the copy was added (doc/spec.rst, Top). Before those, the register decode
 was mended to refuse an address with `paddr[1:0]` not zero (83b65e9), called
 for by a failing test. Later RTL changes need a reason from a report, a
 review or a failing test, named in the commit.
@@ -50,13 +56,13 @@ review or a failing test, named in the commit.
 | rate, at most two rows per partition and beat: two partitions with pointers in step | 4.0 rows/cycle | 3.200, **missed** (`rate_in_step`, the lower of two in-step streams) | bench `pairs`, 83b65e9 |
 | rate, at most two rows per partition and beat: pairs to a radix partition drawn anew each beat | 4.0 rows/cycle | 3.087, **missed** (`rate_pairs_spread`, the lowest of 27 windows over nine seeds; 3.106 at the bench's own seed) | bench `pairs`, 835ff95, run `bench-3` |
 | latency, last row in to line out | at most 16 cycles | 14 | bench `latency`, 53e1fa6 |
-| partition utilization | 56% | 53.6% placed, 56.2% at global route, 56.21% at sign-off (`make check-floorplan-part`) | part-place-11, part-groute-19, part-final-11 |
+| partition utilization | 56% | 53.6% placed, 56.2% at global route, 56.21% at sign-off of part-final-11 (`make check-floorplan-part`), 56.22% at sign-off of part-final-12 | part-place-11, part-groute-20, part-final-11, part-final-12 |
 | partition aspect ratio | at most 1.5:1 | 1.48 (122.4 x 181.2 um core) | part-place-3 |
 | top channels between partitions | at most 10 um | 7.236 um (`make check-channels`) | top-place-3, top-final-10 |
-| setup at 1.0 GHz, slow corner | slack >= 0 | partition +2.4 ps at sign-off; top -227.2 ps at sign-off (325 endpoints, TNS -19.37 ns), -49.0 ps at TT; the best top so far is `top-final-9` (-83.9 ps, on the partition without the intake tree) | part-final-11, top-final-10 |
-| hold, every corner | slack >= 0 | partition -3.4 ps at FF (1 endpoint), met at TT and SS; top -7.5 ps at FF (6 endpoints), met at TT and SS | part-final-11, top-final-10 |
+| setup at 1.0 GHz, slow corner | slack >= 0 | partition +2.7 ps at sign-off; top -227.2 ps at sign-off (325 endpoints, TNS -19.37 ns), -49.0 ps at TT; the best top so far is `top-final-9` (-83.9 ps, on the partition without the intake tree) | part-final-12, top-final-10 |
+| hold, every corner | slack >= 0 | partition -10.1 ps at FF (2 endpoints), met at TT and SS; top -7.5 ps at FF (6 endpoints), met at TT and SS | part-final-12, top-final-10 |
 | SLVT share | at most 32% of cells | 4.39% partition, 1.32% top, 3.99% overall (`make check-slvt` on the final databases) | part-final-10, top-final-10 |
-| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.64% (worst rail); top 0.54% VDD, 0.50% VSS (sign-off) | part-final-11, top-final-10 |
+| static IR drop | 3% per rail (0.75% partition, 2.25% top) | partition 0.64% (worst rail); top 0.54% VDD, 0.50% VSS (sign-off) | part-final-12, top-final-10 |
 | no `fakeram_256x128` | none in any netlist, DEF or GDS | none (`make check-withdrawn`) | CI |
 | cells | about 20,000 a partition, 16,000 top | 35,815 a partition, 35,401 top at synthesis and placement | part-place-3, top-place-3 |
 
@@ -73,26 +79,29 @@ Each run below is `signoff run` on the final databases in `func` and
 `shift`, every group with `--record`. Every failing item is in
 `signoff/pending` with its figure.
 
-**hpe_part, run `part-final-11`: SIGNOFF OPEN, 27 groups passed.** The
-partition built again from its placed database (RTL of 109b372) with the
-clock tree stage of 6106432, which moves each leaf buffer more than 20 um
-from its registers to them, and the global route stage of cff9f60, whose
-design repair keeps 20% slew and capacitance margins, then the ECO of Vt
-swaps alone (`PART_ECO=vt`; `runs/part-final-11.rst`). `signoff run
-signoff/hpe_part.toml --record -j 6`, every group, at commit b5d1d70: 27
-passed, slack open.
+**hpe_part, run `part-final-12`: SIGNOFF FAIL, 26 groups passed.** The
+partition built from empty folders (RTL of 109b372) with the global route
+stage of 1981e27, whose design repair lifts the scan enable's case and lets
+the clock gates go so that the scan enable tree is repaired, and the ECO of
+8d91e1b with the capture clock buffer swap (`PART_ECO=vt`;
+`runs/part-final-12.rst`). `signoff run signoff/hpe_part.toml --record -j
+6`, every group, at commit b1fcace: 26 passed, electrical failed, slack
+open. Both are rows of `signoff/pending`.
 
 | class | item | figure |
 |---|---|---|
-| timing | slack | hold -3.4 ps at FF in both modes (1 of 16,041 endpoints, `u_row_buffer.gen_bank[3].write_data[92]` into its SRAM's `wd_in[28]`), met at TT and SS; setup +2.4 ps at SS |
+| timing | electrical | 2 pins over the 320 ps slew limit at SS in both modes: `_47217_/A` 335.3 ps and `hold10748/Y` 325.5 ps, on the net of an `HB3xp67` delay cell that the hold repair at the global route put in |
+| timing | slack | hold -10.1 ps at FF in both modes (2 of 16,041 endpoints, the worst `u_row_buffer.gen_bank[3].write_data[92]` into its SRAM's `wd_in[28]`), met at TT and SS; setup +2.7 ps at SS |
 
-Against `part-final-10` the 28 slew pins and the 33 clock pins over 60 ps
-are gone (worst clock slew 47.2 ps at TT), and setup at SS went from -2.2
-to +2.4 ps; hold at FF went from -0.4 to -3.4 ps. Routing, LVS, DRC (50
-windows), IR drop (0.64%), power (28.4 mW), bench, coverage, mutants (29
-of 30, 20 of 20), gate-level simulation, equivalence and RTL match pass.
-The run before it, `part-final-10`, was SIGNOFF OPEN on slack, clocks and
-electrical (`runs/part-final-10.rst`).
+Against `part-final-11` the clock gates' `SE` pins, reported at 321 ps
+against the 320 ps limit at FF for a sign-off of a build from empty folders
+at 8d91e1b (a build not repeated here), are within the limit; the two pins above are new, and hold at FF went from
+-3.4 to -10.1 ps (-14.3 ps routed, before the capture clock buffer swap).
+Routing, LVS, DRC (50 windows), clocks (worst clock slew 46.8 ps), IR drop
+(0.64%), power (28.4 mW), bench, coverage, mutants (29 of 30, 20 of 20),
+gate-level simulation, equivalence, crossings and RTL match pass. The run
+before it, `part-final-11`, was SIGNOFF OPEN on slack alone (hold -3.4 ps
+at FF, `runs/part-final-11.rst`).
 
 **hpe_top, run `top-final-10`: SIGNOFF OPEN, 22 checks passed.** The top built again from
 its floorplan on the RTL of 83b65e9, its stages up to the detailed route on
@@ -198,8 +207,9 @@ the partition's sign-off. Coverage there
 is 99.3% of lines and 98.6% of branches, and the mutation run catches 28 of
 30 mutants over all modules and 18 of 20 in control logic. On the RTL with
 the select and reset copies (`signoff run signoff/hpe_top.toml --only
-lock,coverage,mutants`, outside CI) coverage is the same and the run catches
-29 of 30 and 18 of 20. Its three survivors were each tried against the bench
+lock,coverage,mutants`, outside CI), and again on the reset copy's own chain
+of 8155e20 (`--only lock,design,bench,coverage,mutants`), coverage is the
+same and the run catches 29 of 30 and 18 of 20, with the same survivors. Its three survivors were each tried against the bench
 by hand, on the RTL before the copies, and are equivalent at the ports: the clock edge of the port-enable
 synchroniser's second stage (every signal it gates comes from a flop still
 held by the core reset), a restart of the flush walk while it walks (no
@@ -240,14 +250,20 @@ The whole bench also gave the same port trace with and without it.
   to the architecture has been made for it. Both goals are in
   `signoff/pending`.
 - Layout of the current RTL: the partition's RTL is that of
-  `part-final-11`. The top was last laid out and signed off on the RTL of
+  `part-final-12`. The top was last laid out and signed off on the RTL of
   83b65e9 (`top-final-10`, on the views of `part-final-10`); the merge bus
-  select and reset copies of 20ed13b have been through the bench,
-  coverage, mutation and four-state runs and the top's synthesis, but not
-  through a layout or the top's sign-off. A top run on that RTL and on
-  `part-final-11`'s routed views was started from the floorplan and was in
-  its detailed route when this record was written; its stage figures are
-  not recorded here. The top's hold repair at the global route ran with
+  select and reset copies of 20ed13b and the reset copy's own chain of
+  8155e20 have been through the bench, coverage, mutation and four-state
+  runs and the top's synthesis, and the crossings group passes on the
+  synthesized netlist of 8155e20 (read into a scratch database; it fails
+  there on the netlist of 8d91e1b, as reported for its final netlist), but
+  not through a layout or the top's sign-off. The build folders were empty
+  at the start of `part-final-12`'s build, and the top's stages take more
+  than the rest of that working session after the partition's route, so
+  the record in `runs/signoff.csv` for the top is still that of
+  `top-final-10`; its figures on the current RTL (excepted endpoints, hold
+  slack and the rest) are unknown, and `signoff/pending` lists the record
+  group. The top's hold repair at the global route ran with
   `flow/eco_nets.tcl` before 399e4a8 appended the Vt swap procedures, which
   it does not call; its database was marked current by file date rather
   than built again (`runs/top-final-10.rst`), so a build from empty folders
@@ -266,9 +282,10 @@ The whole bench also gave the same port trace with and without it.
   9eb7ce2 the flow has no early launch; the stages from the column balance
   on have not been run with that change, so `top-final-10` is still the
   top of record, made with it. From 20ed13b the RTL keeps the merge bus
-  select in 16 flop copies and drives the clock gate enables from a copy
-  of the reset synchroniser's output flop, so that neither start point
-  needs a deep buffer tree; neither change has been laid out. The
+  select in 16 flop copies, and drives the clock gate enables from a
+  second reset synchroniser chain (its own chain from 8155e20), so that
+  neither start point needs a deep buffer tree; neither change has been
+  laid out. The
   best so far, -83.9 ps, is `top-final-9`, on the partition without the
   intake tree; four attempts before it are recorded there. The top's ECO can
   now swap cells to SLVT without routing (`TOP_ECO=vt`), which has not been
@@ -289,20 +306,23 @@ The whole bench also gave the same port trace with and without it.
   of a partition, and 9 markers lie on M3 between signal wires and the
   supply rails in the spine; LVS finds one short (VDD, `_11833_`,
   `m_axi_awaddr[34]`, `m_axi_awaddr[35]`). `top-final-9` routed with none.
-- Partition timing (`part-final-11`): one hold miss, -3.4 ps at FF from
-  `u_row_buffer.gen_bank[3].write_data[92]` into its SRAM's `wd_in[28]`.
-  Its register is LVT, which has no slower twin in the flow's libraries,
-  so the Vt-swap ECO cannot repair it by a data cell. From the commit
-  after b7f3e80 the ECO stage swaps the LVT clock buffer that drives such
-  a capture pin to SLVT (`swap_vt_capture_clock` in `flow/eco_nets.tcl`);
-  its first round, run alone on `part-route-10`'s database in a scratch
-  folder, swapped `clkbuf_leaf_26_clk` and read hold +0.8 ps at FF and
-  setup +14.8 ps at SS. The stage has not been run in the build, nor the
-  partition signed off with it. The slew and
-  clock slew misses of `part-final-10` are gone with the leaf buffer step
-  of the clock tree stage (6106432) and the margins of the global route's
-  design repair (cff9f60); the detailed route took 2 h 22 min
-  (`runs/part-final-11.rst`).
+- Partition timing and slew (`part-final-12`): hold -10.1 ps at FF, 2
+  endpoints, the worst from `u_row_buffer.gen_bank[3].write_data[92]` into
+  its SRAM's `wd_in[28]`, through one LVT inverter. Neither the LVT
+  register nor the inverter has a slower twin in the flow's libraries, so
+  the Vt-swap ECO cannot repair it by a data cell; it swapped the capture
+  clock buffer `clkbuf_leaf_26_clk` to SLVT, from -14.3 to -10.1 ps. Two
+  pins miss the slew limit at SS (`_47217_/A` 335.3 ps, `hold10748/Y`
+  325.5 ps) on the net of a delay cell of the hold repair at the global
+  route, which the ECO swapped to SLVT. Both misses need new or larger
+  cells, so the ECO that routes again (`PART_ECO=1`) or a change at the
+  global route; neither was run. A second design repair after the hold
+  repair at the global route was tried (a build stopped in its global
+  route, not committed): it found no slew miss on the global route's
+  parasitics and changed nothing. In `part-final-11` (before 1981e27),
+  hold was -3.4 ps and no pin missed the slew limit; 1981e27's repair of
+  the scan enable tree put in 5 more buffers and the hold repair's
+  result moved with it (-0.8 to -7.4 ps at the global route).
 - Hand-off timing model of the top (`make handoff` on `top-final-9`): at
   FF its `clk` latency gives a maximum of 194.0 ps below its own minimum
   of 304.5 ps, and at TT the maximum fall is below the minimum; flat
