@@ -316,10 +316,16 @@ The whole bench also gave the same port trace with and without it.
   325.5 ps) on the net of a delay cell of the hold repair at the global
   route, which the ECO swapped to SLVT. Both misses need new or larger
   cells, so the ECO that routes again (`PART_ECO=1`) or a change at the
-  global route; neither was run. A second design repair after the hold
-  repair at the global route was tried (a build stopped in its global
-  route, not committed): it found no slew miss on the global route's
-  parasitics and changed nothing. In `part-final-11` (before 1981e27),
+  global route; neither was run. A second design repair right after the
+  hold repair at the global route was tried (a build stopped in its global
+  route, not committed) and changed nothing: the delay cells' nets get
+  their global route only at the stage's incremental route after it. On
+  the global route database, with its own parasitics, `_47217_/A` reads
+  459 ps at SS (LVT delay cell). A design repair after that incremental
+  route, with the same margins, found 10 slew misses and put in 15
+  buffers on 8 nets, with setup (+10.9 ps) and hold (-7.4 ps) at the
+  global route unchanged; that build was in its detailed route when this
+  record was written, and the change is not committed. In `part-final-11` (before 1981e27),
   hold was -3.4 ps and no pin missed the slew limit; 1981e27's repair of
   the scan enable tree put in 5 more buffers and the hold repair's
   result moved with it (-0.8 to -7.4 ps at the global route).
