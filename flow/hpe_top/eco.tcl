@@ -2,6 +2,22 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] .. eco_nets.tcl]
 source [file join [file dirname [info script]] setup_nets.tcl]
 
+# A register's pin carries its bus index in the instance name, which the
+# lookup of flow/eco_nets.tcl escapes; a partition's bus pin
+# (u_part4/bc_radix[28]) carries it in the pin name, which must not be
+# escaped. The top's paths end at both, so the top's ECO tries the escaped
+# name, then the name as it stands.
+proc pin_by_name {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "pin_by_name: no pin $name"
+  }
+  return $pin
+}
+
 # ROUNDS
 # The ECO on the routed top runs in two rounds, each in a session of one
 # corner, as sign-off times them (a hardened view must be timed alone):
