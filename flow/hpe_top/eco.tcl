@@ -4,16 +4,20 @@ source [file join [file dirname [info script]] setup_nets.tcl]
 
 # A register's pin carries its bus index in the instance name, which the
 # lookup of flow/eco_nets.tcl escapes; a partition's bus pin
-# (u_part4/bc_radix[28]) carries it in the pin name, which must not be
-# escaped. The top's paths end at both, so the top's ECO tries the escaped
-# name, then the name as it stands.
+# (u_part4/bc_radix[28]) carries it in the pin name, and an output port
+# (scan_out[14]) is a port, and neither may be escaped. The top's paths end
+# at all three, so the top's ECO tries the escaped pin name, then the name
+# as it stands, then the port.
 proc pin_by_name {name} {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {$pin eq ""} {
     set pin [get_pins -quiet $name]
   }
   if {$pin eq ""} {
-    error "pin_by_name: no pin $name"
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "pin_by_name: no pin or port $name"
   }
   return $pin
 }
