@@ -286,11 +286,13 @@ if {$vt_swaps} {
   # a clock net goes back to its LVT cell.
   set clock_swaps 0
   foreach name [dict keys [dict merge $slew_swaps $setup_swaps]] {
-    set inst [$block findInst $name]
+    # The timer's name of a register holds its bus index unescaped, and the
+    # database's escaped, so the cell is found through the timer.
+    set inst [sta::sta_to_db_inst [cell_by_name $name]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        replace_cell [cell_by_name $name] [lindex [dict get $old_cells $name] 0]
+        replace_cell [cell_by_name $name] [lindex [dict get $old_cells [$inst getName]] 0]
         incr clock_swaps
         break
       }
