@@ -15,8 +15,8 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff`` from
 the final files of the runs of record. It runs no flow stage, and it stops if a
-final file is missing. The runs are named on the command line, for example
-``make handoff HANDOFF_RUN_PART=part-final-9 HANDOFF_RUN_TOP=top-final-8``,
+final file is missing. The runs are named on the command line, for the runs
+of record ``make handoff HANDOFF_RUN_PART=part-final-12 HANDOFF_RUN_TOP=top-final-11``,
 and ``manifest.csv`` lists each view with its level, corner or mode, run,
 commit, source file, size and SHA-256. ``make check-handoff`` reads the views
 back as integration would and ends with PASS or FAIL. None of the views is kept

@@ -28,7 +28,7 @@ handoff: $(HANDOFF)/manifest.csv
 # FINAL FILES
 $(HANDOFF)/inputs.stamp: FORCE
 	@test -n "$(HANDOFF_RUN_PART)" -a -n "$(HANDOFF_RUN_TOP)" || { \
-	  echo "handoff: name the runs of record, for example HANDOFF_RUN_PART=part-final-9 HANDOFF_RUN_TOP=top-final-8"; exit 1; }
+	  echo "handoff: name the runs of record, HANDOFF_RUN_PART=NAME HANDOFF_RUN_TOP=NAME, as the hand-off note gives them"; exit 1; }
 	@missing=""; for file in $(HANDOFF_PART_FINALS) $(HANDOFF_TOP_FINALS); do \
 	  test -s $$file || missing="$$missing $$file"; done; \
 	  test -z "$$missing" || { echo "handoff: missing final files:$$missing"; \

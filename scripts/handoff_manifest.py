@@ -67,7 +67,7 @@ def main():
             print(f"handoff_manifest: unknown level in --run {entry}", file=sys.stderr)
             return 1
         if not re.fullmatch(r"[A-Za-z0-9][A-Za-z0-9._-]*", name):
-            print(f"handoff_manifest: no run name for {level}, give HANDOFF_RUN_{'PART' if level == 'hpe_part' else 'TOP'}=NAME (for example part-final-7)", file=sys.stderr)
+            print(f"handoff_manifest: no run name for {level}, give HANDOFF_RUN_{'PART' if level == 'hpe_part' else 'TOP'}=NAME (the run of record, as the hand-off note gives it)", file=sys.stderr)
             return 1
         runs[level] = name
     missing_runs = [level for level in LEVELS if level not in runs]

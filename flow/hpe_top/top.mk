@@ -147,11 +147,11 @@ $(eval $(call top_stage,route,$(TOP_BUILD)/ghold.odb $(TOP_FLOW)/routing.tcl $(T
 # routed clock, slew and setup at the slow corner (route to eco1), then hold
 # at the fast corner (eco1 to eco).
 # Extraction runs in a session of its own, since it drops the router's
-# patches. TOP_ECO=0 saves the routed top through both rounds unchanged;
-# TOP_ECO=vt repairs setup by Vt swaps alone, which route nothing (not yet
-# run on a routed top, so not the default).
+# patches. The default, TOP_ECO=vt, repairs slew and setup by Vt swaps
+# alone, which route nothing, and built top-final-11; TOP_ECO=0 saves the
+# routed top through both rounds unchanged.
 ECO_VIEWS ?= $(PART_VIEWS)
-TOP_ECO ?= 0
+TOP_ECO ?= vt
 TOP_ECO_CLOCK ?= 1
 
 # $(1) stage to extract
