@@ -180,6 +180,12 @@ part-groute-20 109b372 hpe_part  global route  +10.9   0        -7.4   0        
 part-route-11  109b372 hpe_part  detail route  +7.9    --       -14.3  --         10    56.2% of core   part-final-12.rst
 part-eco-10    109b372 hpe_part  ECO, Vt swaps +20.1   0        -10.1  --         0     56.2% of core   part-final-12.rst
 part-final-12  109b372 hpe_part  sign-off      +2.7    0        -10.1  --         0     56.2% of core   part-final-12.rst
+part-groute-21 109b372 hpe_part  global route  +10.9   0        -7.4   0          --    56.2% of core   top-final-11.rst
+top-groute-23  8155e20 hpe_top   global route  -93.9   -4,120   -5.9   19         --    85% of die      top-final-11.rst
+top-ghold-13   8155e20 hpe_top   global route  -93.9   -4,140   +10.1  16         --    85% of die      top-final-11.rst
+top-route-14   8155e20 hpe_top   detail route  -216.3  -6,310   -14.7  --         0     85% of die      top-final-11.rst
+top-eco-5      8155e20 hpe_top   ECO, Vt swaps -97.5   -2,210   -14.7  --         0     85% of die      top-final-11.rst
+top-final-11   8155e20 hpe_top   sign-off      -76.2   -1,524   -30.5  --         0     85% of die      top-final-11.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 429.3 um
@@ -354,3 +360,12 @@ empty build folders on a new machine, with the global route stage of
 1981e27 and the ECO stage of 8d91e1b at 12 threads; its placement and
 clock tree repeated ``part-place-11`` and ``part-cts-15`` figure for
 figure, and are not given rows of their own.
+The ``top-groute-23`` to ``top-final-11`` rows are the top laid out on the
+RTL of 8155e20 and on ``part-final-12`` at 12 threads, built twice with the
+same scripts (the second time from empty build folders at 6804d32, with
+the partition built again); the route row gives the ECO rounds' first
+lines on the routed top's extraction, each with one corner loaded, and the
+ECO row its setup round's estimate after the Vt swaps.
+``part-groute-21`` is the partition's global route with a second design
+repair after the delay cells' incremental route, not committed and not
+routed.

@@ -39,16 +39,16 @@ hpe_top,bench_region_wait_beats_in,15
 hpe_top,bench_region_wait_lines_out,5
 hpe_top,bench_tbl_access_idle_ns,60
 hpe_top,bench_tbl_access_ns,60
-hpe_top,cell_area_um2,8581.31
+hpe_top,cell_area_um2,8602.72
 hpe_top,core_area_um2,219443
 hpe_top,die_area_um2,219443
-hpe_top,excepted_endpoints,356
+hpe_top,excepted_endpoints,364
 hpe_top,exceptions,7
-hpe_top,hold_slack_ns,-0.007477
+hpe_top,hold_slack_ns,-0.030512
 hpe_top,max_delays_ns,11.5
 hpe_top,period_ns,1
-hpe_top,power_mw,235.662
-hpe_top,setup_slack_ns,-0.227147
-hpe_top,synth_cells,29413
-hpe_top,timed_endpoints,46482
-hpe_top,wire_length_um,1.47257e+06
+hpe_top,power_mw,235.547
+hpe_top,setup_slack_ns,-0.076248
+hpe_top,synth_cells,29553
+hpe_top,timed_endpoints,46612
+hpe_top,wire_length_um,1.47359e+06
