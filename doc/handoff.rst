@@ -8,39 +8,32 @@ registers document, and clocks, resets, interfaces, scan and pins in the HPE
 integration notes. This note gives the figures that the layout of record
 measured and what the chip has to provide around each copy.
 
-Neither level is signed off, and both are SIGNOFF OPEN. The partition of
-record, ``part-final-9``, is open on slack and electrical, and the top of
-record, ``top-final-9``, on slack, clocks, electrical and levels (the last
-because the partition's own run is open). Routing, LVS, DRC, IR drop and
-crossings pass at both levels. The open items and their figures are listed in
-``signoff/pending``. The views and every figure below are those of
-``part-final-9`` and ``top-final-9``, so they come from levels that are not
-signed off and may change when they are.
-
-The top of record is built from the RTL before the register decode refused
-an address with ``paddr[1:0]`` not zero. The layout of the current RTL,
-``part-final-10`` (SIGNOFF OPEN, 25 checks passed) and ``top-final-10``
-(SIGNOFF OPEN, 22 checks passed), is not yet the layout of record: its top
-misses setup by 227.2 ps at SS. ``make handoff HANDOFF_RUN_PART=part-final-10
-HANDOFF_RUN_TOP=top-final-10`` and ``make check-handoff`` ran on it and
-passed, and the figures of this note were not measured on it.
+Neither level is signed off. The partition of record, ``part-final-12``, is
+SIGNOFF OPEN on electrical and slack, and the top of record,
+``top-final-11``, is SIGNOFF OPEN on slack, clocks, electrical, levels and goals. The open items and their figures are
+listed in ``signoff/pending``. The views and every figure below are those of
+``part-final-12`` and ``top-final-11`` unless a figure names another run, so
+they come from levels that are not signed off and may change when they are.
 
 Runs of record
 --------------
 
-=========  ================  =======  ================================  ==========================================
-level      run               RTL      stage scripts                     sign-off (``signoff run --record``)
-=========  ================  =======  ================================  ==========================================
-hpe_part   ``part-final-9``  109b372  4433a7b, ECO stage of 6f69890,    SIGNOFF OPEN, 26 checks passed
-                                      reconnect stage of 614b9b3
-hpe_top    ``top-final-9``   348c30c  89f59fa                           SIGNOFF OPEN, 25 checks passed
-=========  ================  =======  ================================  ==========================================
+=========  =================  =======  ================================  ==========================================
+level      run                RTL      stage scripts                     sign-off
+=========  =================  =======  ================================  ==========================================
+hpe_part   ``part-final-12``  109b372  1981e27, ECO stage of 8d91e1b     SIGNOFF OPEN, 27 groups passed (6804d32)
+hpe_top    ``top-final-11``   8155e20  6804d32                           SIGNOFF OPEN, 24 groups passed (6804d32)
+=========  =================  =======  ================================  ==========================================
 
-``make handoff HANDOFF_RUN_PART=part-final-9 HANDOFF_RUN_TOP=top-final-9``
-wrote the views at commit 5a05a1e, which ``manifest.csv`` records beside each
-view's run, source file, size and SHA-256. The manifest gives the commit as
-``5a05a1ed951a-dirty``, because the tree held uncommitted edits when the views
-were written.
+Both levels were built from empty folders at commit 6804d32, and the
+sign-offs in the table ran at that commit. The partition's repeats the
+figures of its run with ``--record`` at b1fcace (its record group passed),
+which was SIGNOFF FAIL only because its slew item was not yet listed. The
+top's ran with ``--record`` and wrote its record.
+
+``make handoff HANDOFF_RUN_PART=part-final-12 HANDOFF_RUN_TOP=top-final-11``
+wrote the views at commit 6804d32, which ``manifest.csv`` records beside each
+view's run, source file, size and SHA-256.
 
 Views
 -----
@@ -65,24 +58,28 @@ view                                          contents
 ============================================  ==================================================
 
 The top's timing model was written with the partition's hand-off model of the
-same corner. The top itself was built and signed off on the partition views that
-``make views-part`` wrote from ``part-final-9``. Their timing arcs are those of
-the partition's hand-off models at SS, TT and FF, and the files differ only in
-the area and the supply pins. ``make check-handoff`` read these views back and
-passed. It found the pins of each LEF, Liberty view and netlist in agreement
-(1,418 signal pins at the top, 1,277 at the partition), each Liberty area equal
-to its LEF outline, every instance linked and every loaded driver annotated in
-the SPEF.
+same corner. The top's stages up to the detailed route were built on the
+views of the routed partition (``build/hpe_part/views_routed``, from
+``part-final-12``'s routed database and its own extraction), and its ECO
+rounds and sign-off on the views that ``make views-part`` wrote from the final
+database of ``part-final-12``. Their timing arcs are those of the partition's
+hand-off models at SS, TT and FF, and the files differ only in the area and
+the supply pins. ``make check-handoff`` read these views back and
+passed: the pins of each Liberty view and of each netlist match the LEF in
+name and direction, each Liberty area equals its LEF outline, the top's
+netlist links its 879,045 instances to a LEF macro and a Liberty cell each
+(the eight ``hpe_part`` from the partition's views), and the top's SPEF
+annotates every driver that has a load (54,195 nets).
 
 Throughput and latency
 ----------------------
 
 Each figure is printed by one run of the testbench, named below by its
-``+test`` plusarg. We read them from two groups of each sign-off of record.
+``+test`` plusarg. They are read from two groups of each sign-off of record.
 The bench group runs the RTL. The gate-level group runs the same tests, from
-four initial states, on one level's final netlist with the other level in RTL,
-that is the netlist of ``top-final-9`` with RTL partitions, and the netlist of
-``part-final-9`` in all eight places with an RTL top. Both gate-level runs are
+four initial states, on one level's final netlist with the other level in RTL:
+the netlist of ``top-final-11`` with RTL partitions, and the netlist of
+``part-final-12`` in all eight places with an RTL top. Both gate-level runs are
 without cell delays. No run has had both netlists together, or any netlist with
 delays, so the figures with real delays are not measured.
 
@@ -95,8 +92,8 @@ sustained rate, uniform keys                   ``workload``   3.805        3.805
 at most two rows per partition and beat        ``two_row``    4.000        4.000        4.0
 the same from a relation start                 ``two_row``    4.000        4.000        4.0
 pairs stream                                   ``pairs``      4.000        4.000        4.0
-pointers in step, two busy partitions          ``pairs``      3.200        not run      4.0, missed
-pairs to a radix partition drawn anew          ``pairs``      3.087        not run      4.0, missed
+pointers in step, two busy partitions          ``pairs``      3.200        3.200        4.0, missed
+pairs to a radix partition drawn anew          ``pairs``      3.106        3.106        4.0, missed
 =============================================  =============  ===========  ===========  ==============
 
 Rates are in rows per ``clk`` cycle. Latency is counted in ``clk`` edges from
@@ -110,18 +107,16 @@ it.
 
 The last two rows are the requirement's 4.0 rows per cycle with at most two rows
 per partition and beat, missed on both streams (HPE specification, Rate).
-Their RTL figures are the lowest the bench has given: ``rate_in_step`` at
-commit 83b65e9, and ``rate_pairs_spread`` over nine seeds at commit 835ff95
-(run ``bench-3``; 3.106 at the bench's own seed). The gate-level runs of
-``top-final-9`` and ``part-final-9`` predate both streams: they measured only
-the first in-step stream (3.395), so neither figure has a gate-level value.
+The bench prints them at its own seed. Over nine seeds of the bench the
+drawn-anew stream gives 3.087 at its lowest (run ``bench-3``, commit
+835ff95).
 
 Power
 -----
 
-Sign-off's power group of ``top-final-9`` reads 233.6 mW at TT on the activity
+Sign-off's power group of ``top-final-11`` reads 235.5 mW at TT on the activity
 of ``test=workload`` (uniform keys, 3.805 rows per cycle). Each partition
-counts with the 28.22 mW of the power group of ``part-final-9`` on the same
+counts with the 28.40 mW of the power group of ``part-final-12`` on the same
 test, and 25.39 mW of that is the nine SRAMs. The SRAM figures come from the
 kit's typical-only Liberty views, so every power figure here is an estimate.
 The activity comes from runs without cell delays, so glitch power is left out.
@@ -129,47 +124,48 @@ The activity comes from runs without cell delays, so glitch power is left out.
 ===============================  ==================  ===============================
 item                             TT, ``workload``    run
 ===============================  ==================  ===============================
-one macro                        233.6 mW            ``top-final-9``
-eight partitions                 8 x 28.22 mW        ``part-final-9``
-SRAMs of one partition           25.39 mW            ``part-final-9``
-top's own cells                  7.9 mW              ``top-final-9``
-four macros                      935 mW              four times ``top-final-9``
+one macro                        235.5 mW            ``top-final-11``
+eight partitions                 8 x 28.40 mW        ``part-final-12``
+SRAMs of one partition           25.39 mW            ``part-final-12``
+top's own cells                  8.3 mW              ``top-final-11``
+four macros                      942.2 mW            four times ``top-final-11``
 ===============================  ==================  ===============================
 
 Clocks
 ------
 
 The hand-off timing model of the top gives the clock tree latency from each
-clock pin as a minimum and a maximum path. The table sets them beside the
-insertion delay that flat timing (``make check-flat`` on ``part-final-9`` and
-``top-final-9``) measured over every register and SRAM clock pin of the
-macro. Figures are in ps, rising edge, in ``func``.
+clock pin as a minimum and a maximum path. The table gives them as ``make
+handoff`` wrote them for ``top-final-11``, beside the mean clock arrival of
+the port registers that sign-off of ``top-final-11`` measured (the clocks
+group). Figures are in ps, in ``func``, rise / fall. Flat timing over the
+whole macro (``make check-flat``) has not been run on this layout, so the
+insertion delay of every sink is not measured on it.
 
-=======  ======  =============  =============  =============  =============
-clock    corner  model min      model max      flat min       flat max
-=======  ======  =============  =============  =============  =============
-clk      SS      443.4          661.8          473.4          670.2
-clk      TT      354.2          527.0          374.0          530.2
-clk      FF      304.5          194.0          319.0          455.2
-pclk     SS      272.9          317.2          303.6          337.6
-pclk     TT      224.1          261.6          243.2          273.0
-pclk     FF      196.4          229.8          209.9          237.0
-=======  ======  =============  =============  =============  =============
+=======  ======  ===============  ===============  ==========================
+clock    corner  model min        model max        sign-off, port registers
+=======  ======  ===============  ===============  ==========================
+clk      SS      258.1 / 269.8    681.5 / 702.9    mean 606.3
+clk      TT      213.5 / 229.2    253.8 / 275.1    mean 465.6
+clk      FF      188.5 / 344.2    225.1 / 248.2    mean 387.5
+pclk     SS      294.2 / 311.2    333.1 / 353.2    mean 339.8
+pclk     TT      240.5 / 260.5    274.6 / 299.3    mean 270.9
+pclk     FF      210.5 / 231.0    241.9 / 267.3    mean 233.3
+=======  ======  ===============  ===============  ==========================
 
-Every figure of the model lies below flat timing. The maximum of ``clk``
-agrees with flat timing within 9 ps at SS and TT. At FF the model gives a
-maximum of 194.0 ps, which is below its own minimum and 261 ps below flat
-timing, so that figure is not usable as it stands. The minimum of ``clk``
-lies 15 to 30 ps below the earliest register that flat timing found, and the
-``pclk`` figures of the model lie 7 to 31 ps below those of flat timing. We
-have not traced these differences to their sinks, and they are unexplained.
+The model figures are the first entry of each table (the smallest input
+transition). At SS the maximum of ``clk`` lies 75 ps above the port
+registers' mean arrival. At TT and FF it lies more than 160 ps below that
+mean, and at FF the minimum fall (344.2 ps) lies above the maximum fall
+(248.2 ps), so the ``clk`` latency of the TT and FF models is not usable as
+it stands. These figures have not been traced to the sinks that the
+Liberty writer chose, and the differences are unexplained.
 
 Port budgets count from the register nearest the mean clock arrival of the
-port registers. In sign-off of ``top-final-9`` that mean is 602.8 ps at SS,
-466.3 ps at TT and 390.2 ps at FF for ``clk``, and 321.9, 258.9 and 224.2 ps
-for ``pclk``. Of the 1,692 ``clk`` port registers, 454 lie more than 50 ps from
-the mean at SS (worst 65.3 ps, ahead of the mean), which is one of the open
-items.
+port registers. Of the 1,721 ``clk`` port registers of ``top-final-11``,
+72 lie more than 50 ps from the mean at SS (worst
+``u_axi_write.w_lane_select_q[31]``, 72.2 ps after it), 25 at TT and 15 at
+FF, which is one of the open items.
 
 Port timing
 -----------
@@ -193,33 +189,38 @@ ports                          clock   outside the macro
 =============================  ======  ===========================================
 
 What the layout achieved is read from sign-off's timing tables of
-``top-final-9`` in ``func``. The table gives the worst slack over the endpoints
-whose worst path starts at an input of the group, or ends at an output of it,
-and in parentheses the number of those endpoints that miss. Slack is in ps.
+``top-final-11`` in ``func``. The table gives the worst slack over the
+endpoints whose worst path starts at an input of the group, or ends at an
+output of it, and in parentheses the number of those endpoints that miss.
+Slack is in ps.
 
 =========================  ============  ===========  ===========  ============  ===========  ===========
 ports                      setup SS      setup TT     setup FF     hold SS       hold TT      hold FF
 =========================  ============  ===========  ===========  ============  ===========  ===========
-stream inputs              +22.5         +151.3       +224.3       +23.4         +13.6        +10.1
-``s_axis_tready``          +167.7        +279.1       +340.2       +203.0        +154.4       +124.9
-AXI inputs                 -67.5 (14)    +48.6        +110.5       +42.0         +26.4        +17.1
-AXI outputs                +59.8         +122.2       +156.3       +110.9        +87.0        +71.7
-APB inputs                 +4,984.0      +5,093.7     +5,160.4     +106.0        +83.2        +62.4
-APB outputs and ``irq``    +5,035.3      +5,140.1     +5,199.6     +229.2        +169.5       +139.0
+stream inputs              +43.0         +162.1       +226.3       -30.5 (114)   -24.0 (107)  -23.3 (139)
+``s_axis_tready``          +123.6        +240.8       +307.3       +236.4        +182.8       +151.3
+AXI inputs                 -76.2 (28)    +35.3        +98.8        +11.1         -5.2 (4)     -11.8 (11)
+AXI outputs                -2.2 (1)      +81.2        +125.5       +86.2         +59.1        +43.6
+APB inputs                 +4,947.7      +5,062.4     +5,128.4     +102.6        +81.0        +64.1
+APB outputs and ``irq``    +5,023.7      +5,125.7     +5,188.7     +257.3        +192.9       +155.4
+scan inputs                +54.3         +188.2       +247.4       +37.0         +29.1        +23.2
+scan outputs               -63.2 (7)     +58.5        +126.5       +229.3        +157.6       +117.9
 =========================  ============  ===========  ===========  ============  ===========  ===========
 
 - ``m_axi_wready`` into ``u_axi_write.w_lane_select_q`` misses setup by
-  67.5 ps at SS (14 endpoints) and meets it at TT. Until the top closes, the
-  chip would have to give it an outside delay of at most about 432 ps at SS
-  instead of 500 ps.
-- The stream inputs meet setup at every corner, with 22.5 ps left at SS.
-- Five scan outputs (``scan_out[17]``, ``[21]``, ``[50]``, ``[52]`` and
-  ``[54]``) miss their output budget in ``func`` at SS by 16.8 to 35.4 ps
-  (worst ``scan_out[21]``), on paths from ``u_part2``, ``u_part3`` and
-  ``u_part7``. They meet it at TT and FF, and in ``shift`` with more than
-  6 ns to spare.
-- Every group in the table meets hold at every corner with a minimum outside
-  delay of 0, the stream inputs by the least margin (10.1 ps at FF).
+  76.2 ps at SS (28 endpoints from the AXI inputs) and meets it at TT and
+  FF. Until the top closes, the chip would have to give the AXI inputs an
+  outside delay of at most about 423 ps at SS instead of 500 ps.
+- The stream inputs miss hold at every corner with a minimum outside delay
+  of 0: by 30.5 ps at SS, 24.0 ps at TT and 23.3 ps at FF (139 endpoints
+  at FF, worst ``s_axis_tdata[321]`` into ``u_stream_in.beat_data``). Until
+  the top closes, the chip would have to hold the stream inputs at least
+  about 31 ps after the clock edge at the macro's pins. They meet setup at
+  every corner, with 43.0 ps left at SS.
+- The AXI inputs miss hold at TT (4 endpoints, 5.2 ps) and FF (11, 11.8 ps).
+- Seven scan outputs miss their output budget in ``func`` at SS, the worst
+  ``scan_out[21]`` by 63.2 ps, on a path from ``u_part3``; they meet it at
+  TT and FF, and in ``shift``. One AXI output misses setup at SS by 2.2 ps.
 
 Power grid and IR drop
 ----------------------
@@ -229,7 +230,7 @@ are the ``VDD`` and ``VSS`` pins of the abstract. M7 straps (0.544 um wide,
 pitch 17.28 um) join them down to the partitions' M6 straps (0.288 um wide,
 pitch 5.4 um), which are the partitions' supply pins. The strap figures are
 those of the grid scripts (``flow/hpe_top/pdn.tcl``, ``flow/hpe_part/pdn.tcl``)
-of the runs of record, and the counts those of the abstract of ``top-final-9``.
+of the runs of record, and the counts those of the abstract of ``top-final-11``.
 
 =====  ==========  ==========  ==========  ==========  ======  ==============================
 layer  direction   width (um)  gap (um)    pitch (um)  offset  straps in the abstract
@@ -239,7 +240,7 @@ M9     vertical    1.6         0.8         10.368      2.0     49 VDD, 50 VSS, f
 =====  ==========  ==========  ==========  ==========  ======  ==============================
 
 Sign-off's IR drop is static at TT (0.70 V) with the power of ``test=workload``
-above, about 334 mA a macro and 40.3 mA a partition. It rests on the SRAM
+above, about 336 mA a macro and 40.6 mA a partition. It rests on the SRAM
 power, so it is an estimate. The specification budgeted the SRAMs at 3 mW per
 ``fakeram_256x64`` and 2 mW per ``fakeram7_128x64``, 37 mA a partition, and
 sign-off's own figure of 25.39 mW for the nine SRAMs is close to that.
@@ -247,24 +248,24 @@ sign-off's own figure of 25.39 mW for the nine SRAMs is close to that.
 =========  ==========  ===============  ===============  ===============================  ================
 level      limit       VDD              VSS              ideal supply on                  run
 =========  ==========  ===============  ===============  ===============================  ================
-hpe_part   0.75%       0.523%, 3.66 mV  0.579%, 4.05 mV  102 M6 pin shapes per net        ``part-final-9``
-hpe_top    2.25%       0.533%, 3.73 mV  0.495%, 3.46 mV  every M9 strap, whole length     ``top-final-9``
+hpe_part   0.75%       0.636%, 4.45 mV  0.362%, 2.54 mV  102 M6 pin shapes per net        ``part-final-12``
+hpe_top    2.25%       0.536%, 3.75 mV  0.498%, 3.48 mV  every M9 strap, whole length     ``top-final-11``
 =========  ==========  ===============  ===============  ===============================  ================
 
-The drops of the two levels add, so the macro uses at most 7.5 mV a rail (the
-sum of the worst points, 1.1%) of the 21 mV (3% of 0.70 V) that the
+The drops of the two levels add, so the macro uses at most 8.2 mV a rail (the
+sum of the worst points, 1.2%, on VDD) of the 21 mV (3% of 0.70 V) that the
 specification gives the engine. Sign-off held every M9 strap at the supply over
 its whole length. It did not model the feed of 10 x 10 um pads on a 40 um grid
 that the specification names, so neither figure includes any drop along the
 M9 straps or in the chip grid above them. The chip grid must therefore contact
-every M9 strap of each copy along its length, carry about 334 mA a copy
-(1.34 A for four), and count its own drop up to the straps on top of the
+every M9 strap of each copy along its length, carry about 336 mA a copy
+(1.35 A for four), and count its own drop up to the straps on top of the
 figures above. No share of the 3% has been set for the chip.
 
 Pins, keep-out and four copies
 ------------------------------
 
-The pins of the abstract of ``top-final-9`` lie on three edges.
+The pins of the abstract of ``top-final-11`` lie on three edges.
 
 =====  ======================================  =====  =====  ==========================
 edge   pins                                    layer  count  span (um)
@@ -292,4 +293,4 @@ For four copies side by side the chip has to provide:
 - the scan unit at each south edge and a NoC port at each north edge, with a
   way in on M5 to ``clk`` and ``rst_n`` in the 12 um gap at the south edge
   centre,
-- a grid that contacts the M9 straps of all four copies and carries 1.34 A.
+- a grid that contacts the M9 straps of all four copies and carries 1.35 A.
