@@ -146,7 +146,7 @@ runs again when the content of its inputs changes.
 | `make cts-part`, `groute-part`, `route-part` | the partition's clock tree, global route and detailed route |
 | `make eco-part`, `final-part` | extraction and two ECO rounds, each on the extraction of its input, final database, SPEF, GDS and picture. Each round takes out the supply via shapes at router markers. The default, `PART_ECO=vt`, then repairs slew, setup and hold by swaps between LVT and SLVT twins, which keep every wire; `PART_ECO=1`, the repair with new cells, resizing and rerouting of the changed nets that built `part-final-9`, still runs at 399e4a8 but is not used for the current layout; `PART_ECO=0` does only the supply shapes |
 | `make views-part` | the final partition's LEF abstract, Liberty (slow, typical, fast, one corner per run) and netlist, which the top's ECO, sign-off, flat timing and the hand-off read; the top's stages read the same views of the routed partition on its own extraction (`build/hpe_part/views_routed`, built when a top stage needs them), so that the top can be built while the partition's ECO runs |
-| `make place-top`, `cts-top`, `route-top`, `final-top` | `hpe_top` through placement, the column clock trunk and hold, column balance on the global route, global route with repair (weak drivers of nets over 60 um buffered first), hold repair at global route on the fast corner, detailed route, extraction, the ECO on the routed top in two rounds (the default, `TOP_ECO=vt`: swaps between LVT and SLVT twins for slew and setup at SS, no rerouting, which built `top-final-11`; `TOP_ECO=0` keeps the route as it is; `TOP_ECO=1`: port registers on the routed clock, slew and setup at SS, then hold at FF, with rerouting, not used since its detailed route did not converge in `top-eco-2`, and not run since on the current scripts), final database and GDS |
+| `make place-top`, `cts-top`, `route-top`, `final-top` | `hpe_top` through placement, the column clock trunk and hold, column balance on the global route, global route with repair (weak drivers of nets over 60 um buffered first), hold repair at global route on the fast corner, detailed route, extraction, the ECO on the routed top in two rounds (the default, `TOP_ECO=vt`: swaps between LVT and SLVT twins for slew and setup at SS, no rerouting, which built `top-final-11`; `TOP_ECO=0` keeps the route as it is; `TOP_ECO=1`: port registers on the routed clock, slew and setup at SS, then hold at FF, with rerouting, which ran at 0de4441 on an earlier top and was not used, since its detailed route did not converge (`top-eco-2`, `top-eco-3`), and has not been run on the current scripts), final database and GDS |
 | `build/hpe_top/reports/STAGE_CORNER_skew.rpt` | the clock skew of every register pair across a partition pin at one corner (`flow/hpe_top/skew.tcl`, placement estimates) |
 | `make check-floorplan-part` | the partition against the floorplan and scan targets (utilization window 52 to 60%, aspect at most 1.5) |
 | `make check-floorplan-top` | the top's floorplan and power grid (`build/hpe_top/pdn.odb`, on the partition's current views) against the specification: partition positions and orientations, 7.236 um channels, the 2 um keep-out, the edge and layer of every port group, the layers the partition blocks and those the top routes on |
