@@ -111,7 +111,7 @@ check-floorplan-part: $(FLOORPLAN_PART_DB)
 cts-part: $(PART)/cts.odb
 
 $(PART)/cts.stamp: FORCE $(PART)/place.odb
-	$(call update_stamp,$(PART)/place.odb flow/hpe_part/cts.tcl $(PART_SESSION),$(NUM_CORES))
+	$(call update_stamp,$(PART)/place.odb flow/hpe_part/cts.tcl flow/clock_leaves.tcl $(PART_SESSION),$(NUM_CORES))
 
 $(PART)/cts.odb: $(PART)/cts.stamp
 	$(PART_ENV) $(OPENROAD) -log $(PART)/cts.log flow/hpe_part/cts.tcl
@@ -119,7 +119,7 @@ $(PART)/cts.odb: $(PART)/cts.stamp
 groute-part: $(PART)/groute.odb
 
 $(PART)/groute.stamp: FORCE $(PART)/cts.odb
-	$(call update_stamp,$(PART)/cts.odb flow/hpe_part/groute.tcl flow/hpe_part/clock_cells.tcl $(PART_SESSION),$(NUM_CORES))
+	$(call update_stamp,$(PART)/cts.odb flow/hpe_part/groute.tcl flow/hpe_part/clock_cells.tcl flow/eco_nets.tcl $(PART_SESSION),$(NUM_CORES))
 
 $(PART)/groute.odb: $(PART)/groute.stamp
 	$(PART_ENV) $(OPENROAD) -log $(PART)/groute.log flow/hpe_part/groute.tcl

@@ -248,8 +248,24 @@ proc cell_by_name {name} {
   return [get_cells [string map {[ \\[ ] \\]} $name]]
 }
 
+# A register's pin carries its bus index in the instance name, which the
+# lookup escapes; a partition's bus pin
+# (u_part4/bc_radix[28]) carries it in the pin name, and an output port
+# (scan_out[14]) is a port, and neither may be escaped. Paths end
+# at all three, so the lookup tries the escaped pin name, then the name
+# as it stands, then the port.
 proc pin_by_name {name} {
-  return [get_pins [string map {[ \\[ ] \\]} $name]]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet $name]
+  }
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "pin_by_name: no pin or port $name"
+  }
+  return $pin
 }
 
 proc worst_slack_through {pin scene delay} {
@@ -415,4 +431,89 @@ proc vt_swap_changes {old_pins old_cells} {
     }
   }
   return $changed
+}
+
+# The worst slack of the paths that end at an endpoint pin, in ps.
+proc slack_at {pin scene delay} {
+  set ends [find_timing_paths -to $pin -path_delay $delay -scenes $scene -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e30
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# DELAY CELLS AT HOLD ENDPOINTS
+# repair_timing -hold leaves some endpoints under its margin (RSZ-0064), for
+# instance where the delay cell would go on a net that the endpoint shares
+# with loads that have no room for it: in part-groute-20 an SRAM data input
+# behind one INVx1 kept -7.4 ps. Each data endpoint whose hold slack in the
+# scene is under margin (ps) gets a delay cell of its own, right at its pin,
+# the smallest of HB1 to HB3 that takes it to the margin. A larger size is
+# kept only while the endpoint's worst setup slack stays at or above
+# setup_floor (ps). An output port, a clock or dont_touch net, and an
+# endpoint whose setup slack is already under setup_floor are left, and
+# counted. The delay cells must be free for use (unset_dont_use) when this
+# runs. Returns {cells put in, endpoints left under the margin}.
+proc mend_hold_endpoints {scene margin setup_floor prefix} {
+  set sizes {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # Names first: a path end is freed once the netlist changes.
+  set ends [lmap path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+    list [get_full_name [$path_end pin]] [get_property [$path_end pin] is_port] [sta::time_sta_ui [$path_end slack]]
+  }]
+  set put 0
+  set left 0
+  foreach end $ends {
+    lassign $end name is_port slack
+    if {$is_port} {
+      puts [format "mend_hold: %s left at %.1f ps (output port)" $name $slack]
+      incr left
+      continue
+    }
+    set pin [pin_by_name $name]
+    set slack [slack_at $pin $scene min]
+    if {$slack >= $margin} continue
+    if {[get_property $pin slack_max] < $setup_floor} {
+      puts [format "mend_hold: %s left at %.1f ps (setup under %.1f ps)" $name $slack $setup_floor]
+      incr left
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} {
+      puts [format "mend_hold: %s left at %.1f ps (clock or dont_touch net)" $name $slack]
+      incr left
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    # Named, since insert_buffer without names stopped in odb's name maker
+    # (top ECO, first try); it adds a number to both names.
+    set tag ${prefix}_[incr ::mend_hold_count]
+    if {[catch {insert_buffer -buffer_cell [lindex $sizes 0] -net $net -load_pins $pin \
+        -location [list $x $y] -buffer_name $tag -net_name ${tag}_net} cell]} {
+      puts [format "mend_hold: %s left at %.1f ps (insert_buffer: %s)" $name $slack $cell]
+      incr left
+      continue
+    }
+    incr put
+    set size 0
+    while {[slack_at $pin $scene min] < $margin && $size < [llength $sizes] - 1} {
+      incr size
+      replace_cell $cell [lindex $sizes $size]
+      if {[get_property $pin slack_max] < $setup_floor} {
+        incr size -1
+        replace_cell $cell [lindex $sizes $size]
+        break
+      }
+    }
+    set after [slack_at $pin $scene min]
+    puts [format "mend_hold: %s %.1f to %.1f ps with %s" $name $slack $after [lindex $sizes $size]]
+    if {$after < $margin} {
+      incr left
+    }
+  }
+  return [list $put $left]
 }

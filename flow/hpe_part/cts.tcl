@@ -1,4 +1,5 @@
 source flow/hpe_part/session.tcl
+source flow/clock_leaves.tcl
 load_stage place
 read_constraints
 set_parasitics
@@ -47,43 +48,12 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 detailed_placement
 
 # LEAF BUFFERS AMONG THEIR REGISTERS
-# The builder left some leaf buffers at the branch points of their gated tree, up
-# to 77 um from their registers: in part-final-10 three leaf nets of the fill
-# pointers' first-stage clock carried the 33 register clock pins over 60 ps of
-# slew at TT. Every leaf buffer more than 20 um (in x plus y) from the centre of
-# its loads is moved there. A leaf drives only registers and the builder's dummy
-# loads (clkload*).
-set leaf_moves 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
-    set x_sum 0.0
-    set y_sum 0.0
-    set loads 0
-    set leaf 1
-    foreach term [$net getITerms] {
-        if {![$term isInputSignal]} continue
-        set load [$term getInst]
-        if {![[$load getMaster] isSequential] && ![string match clkload* [$load getName]]} {
-            set leaf 0
-            break
-        }
-        lassign [$term getAvgXY] found x y
-        set x_sum [expr {$x_sum + $x}]
-        set y_sum [expr {$y_sum + $y}]
-        incr loads
-    }
-    if {!$leaf || $loads == 0} continue
-    lassign [$inst getLocation] x y
-    set x_centre [expr {round($x_sum / $loads)}]
-    set y_centre [expr {round($y_sum / $loads)}]
-    if {abs($x_centre - $x) + abs($y_centre - $y) <= 20 * $dbu} continue
-    $inst setLocation $x_centre $y_centre
-    incr leaf_moves
-}
+# In part-final-10 three leaf nets of the fill pointers' first-stage clock,
+# whose buffers the builder had left up to 77 um from their registers,
+# carried the 33 register clock pins over 60 ps of slew at TT
+# (flow/clock_leaves.tcl).
+puts "cts: [move_leaf_buffers $block] leaf buffers moved to their registers"
 detailed_placement
-puts "cts: $leaf_moves leaf buffers moved to their registers"
 
 # GATED BRANCH BALANCE
 # The builder pads the gated branches by its own delay model, which put the small
