@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] .. clock_leaves.tcl]
 open_stage place
 set_cell_rules
 set block [ord::get_db_block]
@@ -181,6 +182,14 @@ lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
+detailed_placement
+
+# LEAF BUFFERS AMONG THEIR REGISTERS
+# As in the partition (flow/clock_leaves.tcl), where this took the register
+# clock pins over 60 ps of slew at TT from 33 to 0. top-final-11 had 86
+# register clock pins over 60 ps at TT in sign-off (worst
+# u_axi_write.entry0_q[88] at 131.6 ps); the balance below runs after it.
+puts "cts: [move_leaf_buffers $block] leaf buffers moved to their registers"
 detailed_placement
 
 # GATED GROUPS, COLUMNS AND PORT REGISTERS

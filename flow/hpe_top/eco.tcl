@@ -2,26 +2,6 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] .. eco_nets.tcl]
 source [file join [file dirname [info script]] setup_nets.tcl]
 
-# A register's pin carries its bus index in the instance name, which the
-# lookup of flow/eco_nets.tcl escapes; a partition's bus pin
-# (u_part4/bc_radix[28]) carries it in the pin name, and an output port
-# (scan_out[14]) is a port, and neither may be escaped. The top's paths end
-# at all three, so the top's ECO tries the escaped pin name, then the name
-# as it stands, then the port.
-proc pin_by_name {name} {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {$pin eq ""} {
-    set pin [get_pins -quiet $name]
-  }
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
-    error "pin_by_name: no pin or port $name"
-  }
-  return $pin
-}
-
 # ROUNDS
 # The ECO on the routed top runs in two rounds, each in a session of one
 # corner, as sign-off times them (a hardened view must be timed alone):
@@ -60,12 +40,23 @@ puts [format "eco: %s round on %s at %s, routed %s %.1f ps, %.1f ps in all, %d s
 # margins cover the placement estimates of the new cells' nets.
 set setup_margin 15
 set hold_margin 8
-set eco_enabled [expr {$::env(TOP_ECO) ni {0 vt}}]
+set eco_enabled [expr {$::env(TOP_ECO) ni {0 vt hold}}]
 # TOP_ECO=vt repairs setup in the setup round by swaps between LVT and SLVT
 # twins alone (flow/eco_nets.tcl), which keep every wire, and routes nothing.
 # The hold round then saves the top unchanged, since it has only the fast
 # corner loaded and could not see what a swap back costs at SS.
-set vt_swaps [expr {$::env(TOP_ECO) eq "vt" && $round eq "setup"}]
+set vt_swaps [expr {$::env(TOP_ECO) in {vt hold} && $round eq "setup"}]
+# TOP_ECO=hold makes the same swaps, and then puts a delay cell right at
+# each hold endpoint under the mend margin, in each round at its own corner
+# (SS in the setup round, where setup at the endpoint is timed as it is,
+# FF in the hold round, on the scaled late delays), and routes their nets.
+# The hold repair at the global route reads hold before the detailed route
+# and at FF alone: in top-final-11 it read +10.1 ps, the routed top -14.7
+# ps at FF on this ECO's extraction, and sign-off -23.3 ps at FF and -30.5
+# ps at SS. The margin covers the 8.6 ps between this ECO's reading at FF
+# and sign-off's on the same wires in top-final-11.
+set hold_cells [expr {$::env(TOP_ECO) eq "hold"}]
+set mend_margin 20
 
 # On top-final-9 the clock edits would have padded 454 early port
 # registers with BUFx4 stages, each a new clock net in the bands, where the
@@ -276,7 +267,9 @@ set repair 0
 if {$vt_swaps} {
   set old_pins [net_pins]
   set old_cells [cell_states]
-  # One thread, as in the partition's ECO.
+  # One thread, as in the partition's ECO; the route after TOP_ECO=hold's
+  # delay cells gets the session's threads back.
+  set threads [thread_count]
   set_thread_count 1
   set slew_swaps [swap_vt_slew]
   set setup_swaps [swap_vt_setup $setup_margin 4000]
@@ -301,6 +294,12 @@ if {$vt_swaps} {
   puts "eco: $clock_swaps swapped cells on clock nets taken back"
   set vt_changed [vt_swap_changes $old_pins $old_cells]
   puts "eco: Vt swaps, [dict size $slew_swaps] slew drivers, [dict size $setup_swaps] on setup paths, $vt_changed cells changed"
+  set_thread_count $threads
+}
+if {$hold_cells} {
+  lassign [worst $scene min] hold_wns hold_tns
+  puts [format "eco: hold at %s %.1f ps, %.1f ps in all" $corner $hold_wns $hold_tns]
+  set repair [expr {$hold_wns < $mend_margin || [dict size $marker_nets] > 0}]
 } elseif {!$eco_enabled} {
   puts "eco: TOP_ECO=$::env(TOP_ECO), no repair or rerouting"
 } elseif {$round eq "setup"} {
@@ -340,15 +339,33 @@ if {$repair} {
   # are therefore dont_touch during the repairs.
   # They are set so after the clock edits, since a dont_touch register took
   # no BUFx4 stage in front of its clock pin (RSZ-3017).
+  # Delay cells at hold endpoints resize nothing, and a dont_touch register
+  # would take no cell at its data pin, so they leave firm cells free.
   set firm [lmap inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "FIRM" || [$inst isDoNotTouch]} continue
+    if {$hold_cells || [$inst getPlacementStatus] ne "FIRM" || [$inst isDoNotTouch]} continue
     set inst
   }]
   foreach inst $firm {
     $inst setDoNotTouch 1
   }
   puts "eco: [llength $firm] firm cells kept from the repair"
-  if {$round eq "setup"} {
+  if {$hold_cells} {
+    # DELAY CELLS AT HOLD ENDPOINTS
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
+    if {$round eq "setup"} {
+      lassign [mend_hold_endpoints $scene $mend_margin $setup_margin eco_hold_ss] mended hold_left
+    } else {
+      set_timing_derate -late -data -cell_delay 1.89
+      set_timing_derate -late -data -net_delay 1.89
+      lassign [mend_hold_endpoints $scene $mend_margin 0 eco_hold_ff] mended hold_left
+      set_timing_derate -late -data -cell_delay 1.05
+      set_timing_derate -late -data -net_delay 1.05
+    }
+    set_cell_rules
+    lassign [worst $scene min] hold_wns hold_tns
+    puts [format "eco: %d delay cells at hold endpoints, %d endpoints left under %d ps; hold at %s %.1f ps (new wires estimated)" \
+      $mended $hold_left $mend_margin $corner $hold_wns]
+  } elseif {$round eq "setup"} {
     # SLEW, THEN SETUP
     buffer_slew_drivers
     puts "eco: [size_slew_drivers] slew drivers sized"

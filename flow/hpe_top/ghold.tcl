@@ -178,6 +178,59 @@ global_connect
 
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/ghold_congestion_repair.rpt
 estimate_parasitics -global_routing
+
+# DESIGN REPAIR ON THE DELAY CELLS' WIRES
+# The delay cells come after the global route stage's design repair, and
+# their nets get wires only at the incremental route above. In
+# top-final-11 sign-off then read 73 pins over the 320 ps slew limit at SS
+# (43 at TT, 33 at FF), the worst _40080_/A2 at 504.5 ps behind the delay
+# cell hold15588, whose output was also over its capacitance limit. The
+# design repair therefore runs again here, on every net's global route.
+# This session has the fast corner alone, and a cell's output slew at SS is
+# about 2.2 times that at FF (HB3xp67's tables: 205.8 against 94.4 ps at
+# 160 ps in and the same load), so the limit is taken down by 60%, to
+# 128 ps at FF, about 280 ps at SS.
+# A second pass then mends, with a delay cell at each pin, the hold
+# endpoints that the repair left under its margin or that the design
+# repair's new cells put there, with setup checked on the scaled late
+# delays, as in the repair.
+# As in the first pass, the repair reads the global route back from a SPEF
+# over placement estimates, so that the nets of new cells get placement
+# estimates.
+set slew_before [llength [slew_violators]]
+file delete {*}[glob -nocomplain $build/mend_ghold*.spef]
+estimate_parasitics -global_routing -spef_file $build/mend_ghold.spef
+estimate_parasitics -placement
+read_spef [lindex [glob $build/mend_ghold*.spef] 0]
+global_route -start_incremental -allow_congestion
+set old_cells [cell_states]
+keep_pin_nets 1
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 60 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
+set_timing_derate -late -data -cell_delay 1.89
+set_timing_derate -late -data -net_delay 1.89
+lassign [mend_hold_endpoints $fast 10 0 ghold_mend] mended hold_left
+set_timing_derate -late -data -cell_delay 1.05
+set_timing_derate -late -data -net_delay 1.05
+keep_pin_nets 0
+set_cell_rules
+place_port_buffers
+if {[catch {legalise_changed $old_cells} changed]} {
+  puts "ghold: legalisation of the second pass with the unchanged cells locked failed ($changed), so every cell may move"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+}
+check_placement -verbose
+global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/ghold_congestion_mend.rpt
+estimate_parasitics -global_routing
+puts "ghold: $slew_before slew pins at FF before the second design repair, [llength [slew_violators]] after; $mended delay cells at hold endpoints, $hold_left endpoints left under 10 ps"
 report_design_area
 puts [format "ghold: hold after repair %.1f ps, %.1f ps in all" \
   [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \

@@ -132,7 +132,7 @@ $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v $(ROUTED_VIEWS)/hpe_part.
 $(eval $(call top_stage,pdn,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call top_stage,scan,$(TOP_BUILD)/pdn.odb))
 $(eval $(call top_stage,place,$(TOP_BUILD)/scan.odb))
-$(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb flow/clock_leaves.tcl))
 $(eval $(call top_stage,hold,$(TOP_BUILD)/cts.odb,fast))
 $(eval $(call top_stage,balance,$(TOP_BUILD)/hold.odb $(TOP_FLOW)/routing.tcl))
 $(eval $(call top_stage,groute,$(TOP_BUILD)/balance.odb $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/setup_nets.tcl $(TOP_FLOW)/weak_drivers.tcl))
@@ -147,11 +147,13 @@ $(eval $(call top_stage,route,$(TOP_BUILD)/ghold.odb $(TOP_FLOW)/routing.tcl $(T
 # routed clock, slew and setup at the slow corner (route to eco1), then hold
 # at the fast corner (eco1 to eco).
 # Extraction runs in a session of its own, since it drops the router's
-# patches. The default, TOP_ECO=vt, repairs slew and setup by Vt swaps
-# alone, which route nothing, and built top-final-11; TOP_ECO=0 saves the
-# routed top through both rounds unchanged.
+# patches. The default, TOP_ECO=hold, repairs slew and setup by Vt swaps,
+# which route nothing, and puts a delay cell at each hold endpoint under its
+# margin, at SS in the setup round and at FF in the hold round, and routes
+# those nets. TOP_ECO=vt makes the swaps alone and routes nothing (it built
+# top-final-11); TOP_ECO=0 saves the routed top through both rounds unchanged.
 ECO_VIEWS ?= $(PART_VIEWS)
-TOP_ECO ?= vt
+TOP_ECO ?= hold
 TOP_ECO_CLOCK ?= 1
 
 # $(1) stage to extract
