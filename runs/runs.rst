@@ -186,6 +186,12 @@ top-ghold-13   8155e20 hpe_top   global route  -93.9   -4,140   +10.1  16       
 top-route-14   8155e20 hpe_top   detail route  -216.3  -6,310   -14.7  --         0     85% of die      top-final-11.rst
 top-eco-5      8155e20 hpe_top   ECO, Vt swaps -97.5   -2,210   -14.7  --         0     85% of die      top-final-11.rst
 top-final-11   8155e20 hpe_top   sign-off      -76.2   -1,524   -30.5  --         0     85% of die      top-final-11.rst
+part-groute-22 109b372 hpe_part  global route  +7.2    0        +12.0  0          --    56.2% of core   part-final-13.rst
+part-route-12  109b372 hpe_part  detail route  +0.8    0        +3.2   --         10    56.2% of core   part-final-13.rst
+part-eco-11    109b372 hpe_part  ECO, Vt swaps +15.0   0        +3.2   --         0     56.2% of core   part-final-13.rst
+part-final-13  109b372 hpe_part  sign-off      -1.7    -2.6     +3.2   --         0     56.2% of core   part-final-13.rst
+top-groute-24  8155e20 hpe_top   global route  -79.8   -1,154   --     16         --    85% of die      top-ghold-14.rst
+top-ghold-14   8155e20 hpe_top   global route  --      --       +9.6   15         --    85% of die      top-ghold-14.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 429.3 um
@@ -369,3 +375,14 @@ ECO row its setup round's estimate after the Vt swaps.
 ``part-groute-21`` is the partition's global route with a second design
 repair after the delay cells' incremental route, not committed and not
 routed.
+The ``part-groute-22`` to ``part-final-13`` rows are ``make final-part``
+from an empty build folder on a new machine at commit 429f6df (the global
+route stage's second design repair and hold endpoint mend) at 12 threads;
+the route row gives the ECO stage's first line on the routed block's
+extraction, with both corners loaded. ``part-final-13`` is not the
+partition of record: no top has been laid out on it.
+``top-groute-24`` and ``top-ghold-14`` are a trial of the top's stage
+scripts of 429f6df in a build folder of their own, at 4 threads, on
+partition views written from ``part-groute-22``'s global route database on
+placement parasitics; the hold column of ``top-ghold-14`` is the stage's
+own estimate at FF.

@@ -23,6 +23,13 @@ misses port-register skew and clock slew; routing, LVS and DRC pass. The
 rate with two rows per partition and beat misses the 4.0 rows per cycle target on two stream kinds. What
 is open is listed in `signoff/pending` and under "Open items".
 
+A partition laid out since with the global route stage of 429f6df,
+`part-final-13`, passes hold and slew at every corner but misses setup by
+1.7 ps at SS on 3 endpoints (`runs/part-final-13.rst`). No top has been
+laid out on it, so it is not the partition of record. The last finished
+layouts are the partition of commit 429f6df (`part-final-13`) and the top
+of commit 6804d32 (`top-final-11`, on `part-final-12`).
+
 ## RTL freeze
 
 The partition's RTL has not changed since 109b372 and the top's since
@@ -143,10 +150,10 @@ runs again when the content of its inputs changes.
 |---|---|
 | `make memories` | the memory list, built from the kit's fakeram views with `fakeram_256x128` removed |
 | `make place-part` | `hpe_part` through synthesis, floorplan, power grid, scan and placement |
-| `make cts-part`, `groute-part`, `route-part` | the partition's clock tree, global route and detailed route |
+| `make cts-part`, `groute-part`, `route-part` | the partition's clock tree, global route and detailed route. The global route stage repairs slew, setup and hold, routes the new cells' nets, then repairs slew again on every net's routed wires and puts a delay cell of its own at each hold endpoint left under the 12 ps margin at FF (since 429f6df; run in `part-final-13`) |
 | `make eco-part`, `final-part` | extraction and two ECO rounds, each on the extraction of its input, final database, SPEF, GDS and picture. Each round takes out the supply via shapes at router markers. The default, `PART_ECO=vt`, then repairs slew, setup and hold by swaps between LVT and SLVT twins, which keep every wire; `PART_ECO=1`, the repair with new cells, resizing and rerouting of the changed nets that built `part-final-9`, still runs at 399e4a8 but is not used for the current layout; `PART_ECO=0` does only the supply shapes |
 | `make views-part` | the final partition's LEF abstract, Liberty (slow, typical, fast, one corner per run) and netlist, which the top's ECO, sign-off, flat timing and the hand-off read; the top's stages read the same views of the routed partition on its own extraction (`build/hpe_part/views_routed`, built when a top stage needs them), so that the top can be built while the partition's ECO runs |
-| `make place-top`, `cts-top`, `route-top`, `final-top` | `hpe_top` through placement, the column clock trunk and hold, column balance on the global route, global route with repair (weak drivers of nets over 60 um buffered first), hold repair at global route on the fast corner, detailed route, extraction, the ECO on the routed top in two rounds (the default, `TOP_ECO=vt`: swaps between LVT and SLVT twins for slew and setup at SS, no rerouting, which built `top-final-11`; `TOP_ECO=0` keeps the route as it is; `TOP_ECO=1`: port registers on the routed clock, slew and setup at SS, then hold at FF, with rerouting, which ran at 0de4441 on an earlier top and was not used, since its detailed route did not converge (`top-eco-2`, `top-eco-3`), and has not been run on the current scripts), final database and GDS |
+| `make place-top`, `cts-top`, `route-top`, `final-top` | `hpe_top` through placement, the column clock trunk (leaf buffers moved among their registers since 429f6df) and hold, column balance on the global route, global route with repair (weak drivers of nets over 60 um buffered first), hold repair at global route on the fast corner followed by a design repair on every net's global route and a delay cell at each hold endpoint left under 10 ps, detailed route, extraction, the ECO on the routed top in two rounds (the default, `TOP_ECO=hold`: the Vt swaps of `TOP_ECO=vt`, then a delay cell at each hold endpoint under 20 ps, at SS in the first round and at FF in the second, and a route of their nets, not yet run on a routed top; `TOP_ECO=vt`: swaps between LVT and SLVT twins for slew and setup at SS, no rerouting, which built `top-final-11` and still runs; `TOP_ECO=0` keeps the route as it is; `TOP_ECO=1`: port registers on the routed clock, slew and setup at SS, then hold at FF, with rerouting, which ran at 0de4441 on an earlier top and was not used, since its detailed route did not converge (`top-eco-2`, `top-eco-3`), and has not been run on the current scripts), final database and GDS |
 | `build/hpe_top/reports/STAGE_CORNER_skew.rpt` | the clock skew of every register pair across a partition pin at one corner (`flow/hpe_top/skew.tcl`, placement estimates) |
 | `make check-floorplan-part` | the partition against the floorplan and scan targets (utilization window 52 to 60%, aspect at most 1.5) |
 | `make check-floorplan-top` | the top's floorplan and power grid (`build/hpe_top/pdn.odb`, on the partition's current views) against the specification: partition positions and orientations, 7.236 um channels, the 2 um keep-out, the edge and layer of every port group, the layers the partition blocks and those the top routes on |
@@ -222,26 +229,37 @@ also gave the same port trace with and without it.
   was not run.
 - Top hold (`top-final-11`): missed at every corner: -30.5 ps at SS, -24.0 ps at TT and -23.3 ps at FF (169 endpoints at FF, 139 of them stream inputs into `u_stream_in.beat_data`; the AXI inputs miss by up to 11.8 ps at FF). The hold repair at the global
   route read +10.1 ps on its own estimate and the routed top -14.7 ps at
-  FF; the Vt-swap ECO repairs no hold.
+  FF; the Vt-swap ECO repairs no hold. Since 429f6df the ECO's default
+  (`TOP_ECO=hold`) puts a delay cell at each hold endpoint under 20 ps on
+  the routed top's extraction, at SS and at FF, and routes their nets; it
+  has not been run on a routed top.
 - Top slew and clocks (`top-final-11`): 73 pins over the slew limit at SS, 43 at TT and 33 at FF, the worst two on the net of the delay cell `hold15588` of the hold repair at the global route, which is also over the capacitance limit; the ECO swapped 38 slew drivers to SLVT and adds no buffer. 72 of 1,721 port registers more than 50 ps from the mean clock arrival at SS (worst 72.2 ps, late, in the AXI lane select), 25 at TT and 15 at FF; 86 of 8,708 clock pins over 60 ps of slew at TT (worst 131.6 ps). The
-  routed clock was not edited.
+  routed clock was not edited. Since 429f6df the hold stage repairs slew
+  again on every net's global route after its delay cells, at a 60% margin
+  at FF: in the trial `top-ghold-14` (on the partition's global route
+  views) its count of pins over the limit at FF went from 12 to 7, and the
+  7 left were not read out. The clock tree stage moves leaf buffers among
+  their registers, 2 in that trial; whether either mends the clock slew or
+  the port-register skew has not been measured, and `scan_out[21]` has no
+  mend.
 - Hand-off timing model of the top: in the Liberty of `top-final-11` (`make handoff`), the `clk` latency at TT and FF gives a maximum (253.8 and 225.1 ps, rise) more than 160 ps below the port registers' mean arrival that sign-off measured (465.6 and 387.5 ps), and at FF its minimum fall (344.2 ps) lies above its maximum fall (248.2 ps). The Liberty writer's clock paths have not been traced (hand-off note, Clocks).
-- Partition slew and hold (`part-final-12`): two pins miss the slew limit
-  at SS (`_47217_/A` 335.3 ps, `hold10748/Y` 325.5 ps) on the net of a
-  delay cell of the hold repair at the global route. The delay cells' nets
-  are routed only at that stage's last incremental route, after its design
-  repair, so the repair never sees their wires; on the global route
-  database `_47217_/A` reads 459 ps at SS. A design repair after that
-  incremental route found 10 slew misses there and put in 15 buffers on 8
-  nets, with setup and hold at the global route unchanged (`part-groute-21`,
-  not routed, not in the flow). Hold at FF misses by 10.1 ps on 2
-  endpoints, the worst from `u_row_buffer.gen_bank[3].write_data[92]` into
-  its SRAM's `wd_in[28]` through one LVT inverter. Neither cell has a
-  slower twin in the flow's libraries, so the Vt-swap ECO cannot repair it
-  by a data cell; it swapped the capture clock buffer `clkbuf_leaf_26_clk`
-  to SLVT (-14.3 to -10.1 ps). Both misses need new or larger cells: the
-  ECO that routes again (`PART_ECO=1`) or a repair at the global route,
-  neither run on this partition.
+- Partition slew and hold (`part-final-12`, of record): two pins miss the
+  slew limit at SS (`_47217_/A` 335.3 ps, `hold10748/Y` 325.5 ps) on the
+  net of a delay cell of the hold repair at the global route, whose net was
+  routed only after the stage's design repair, and hold misses by 10.1 ps
+  at FF on 2 endpoints, the worst into bank 3's SRAM `wd_in[28]`, which
+  the repair had left at -7.4 ps. Since 429f6df the global route stage
+  repairs slew again on the routed wires of every net and puts a delay
+  cell at each hold endpoint left under its margin. `part-final-13`, laid
+  out with that stage, passes slew (worst 285.6 ps at SS) and hold (+3.2
+  ps at FF) at every corner in both modes, and misses setup at SS by 1.7
+  ps on 3 endpoints: `ln_ready` into line FIFO entry 1's clock gate
+  enable, timed from a reference register clocked 181 ps after the gate,
+  with every data cell already SLVT. The ECO read +15.0 ps there with both
+  corners loaded, where the reference register is chosen over both
+  corners at once, and sign-off chooses it at each corner alone. The rows
+  of `signoff/pending` stay with `part-final-12` until a top is laid out
+  on the new partition.
 - Partition repeatability: `part-final-12` was built from empty folders
   on two machines, at 109b372 and again at 6804d32 (with the same stage
   scripts), and the second build gave the first's figures at every stage
@@ -264,7 +282,9 @@ also gave the same port trace with and without it.
   with `scan_en` at 1 found the difference. That script is not in the
   repository.
 - `make signoff` has not run in one piece; its parts take more than one
-  working session. From empty build folders on 12 threads the partition
+  working session. On a machine of 15 cores at 2.0 GHz, `part-final-13`
+  took 3 h 15 min from empty folders to its final database (1 h 59 min of
+  it in the detailed route) and its sign-off 35 minutes at `-j 10`. From empty build folders on 12 threads the partition
   took 1 h 34 min to its final database (51 min of it in the detailed
   route) and its sign-off 35 minutes at `-j 4`, and the top took 2 h 13 min to its final database (39 min of it in the detailed route) and its sign-off 47 minutes at `-j 13`
   (the second build of `top-final-11`).
