@@ -8,16 +8,23 @@ source flow/hpe_part/clock_cells.tcl
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
 load_stage $eco_from
+
+# PARASITICS
+# Read ahead of the SDC, which picks the register that times the port budgets
+# (at_mean_arrival) on the wires loaded when it is read. With the SDC first,
+# this stage read +15.0 ps of setup at SS on part-final-13's extraction, and
+# sign-off -1.7 ps (ln_ready into a line FIFO clock gate enable). With both
+# corners loaded, the register is still picked over both at once: on the same
+# database, a session of the slow corner alone with the SPEF first read
+# sign-off's -1.7 ps, and one of both corners +0.8 ps.
+foreach corner {slow fast} {
+    read_spef -corner $corner $part_dir/$eco_from.spef
+}
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
 set_cell_rules
 set block [ord::get_db_block]
-
-# PARASITICS
-foreach corner {slow fast} {
-    read_spef -corner $corner $part_dir/$eco_from.spef
-}
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 

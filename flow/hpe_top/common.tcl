@@ -34,9 +34,19 @@ set m7_strap_offset 4.32
 
 # The SDC counts port budgets from the tree's mean arrival once the tree is
 # built, so a stage after the tree says so before the SDC is read.
-proc open_stage {name {tree 0}} {
+# A SPEF, where one is given, is read ahead of the SDC. The SDC times the
+# port budgets from the register nearest the mean clock arrival
+# (at_mean_arrival), which it picks on the wires that are loaded when it is
+# read, and sign-off reads the SDC over the extraction. On the final
+# database of part-final-13, an input read with the SDC first gave +15.0 ps
+# of setup at SS (a reference register clocked at 314.6 ps), and with the
+# SPEF first -1.7 ps, sign-off's figure (one clocked at 331.3 ps).
+proc open_stage {name {tree 0} {spef ""}} {
   global build
   read_db $build/$name.odb
+  if {$spef ne ""} {
+    read_spef $spef
+  }
   set ::clock_tree_built $tree
   read_sdc $::env(TOP_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl

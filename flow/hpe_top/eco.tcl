@@ -16,7 +16,7 @@ source [file join [file dirname [info script]] setup_nets.tcl]
 set round $::env(ECO_ROUND)
 set from [dict get {setup route hold eco1} $round]
 set to [dict get {setup eco1 hold eco} $round]
-open_stage $from 1
+open_stage $from 1 $build/$from.spef
 set_cell_rules
 source $::env(TOP_ROUTING)
 source [file join [file dirname [info script]] pin_tracks.tcl]
@@ -24,9 +24,6 @@ set block [ord::get_db_block]
 set corner [lindex $corners 0]
 set scene [sta::find_scene $corner]
 set check [dict get {setup max hold min} $round]
-
-# PARASITICS
-read_spef $build/$from.spef
 
 proc worst {scene check} {
   list [sta::time_sta_ui [sta::worst_slack_scene $scene $check]] \
