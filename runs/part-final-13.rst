@@ -93,9 +93,18 @@ wire                            448,088 um                   448,225 um
   ``u_skid.gen_row[3].row[51]``, clocked at 331.3 ps, 550 ps before its
   arrival at the pin, and the gate is clocked at 150.1 ps; every data cell
   on the path is already SLVT. The ECO read +15.0 ps at SS on the same
-  wires with both corners loaded, where the reference register is chosen
-  over both corners at once; sign-off chooses it at each corner alone.
-  Setup passes at TT and FF and in ``shift``.
+  wires. It read the SDC before the extraction, and the SDC picks the
+  reference register (``at_mean_arrival``) on the wires loaded when it is
+  read: on the final database, a session of the slow corner alone gave
+  +15.0 ps with the SDC first (reference
+  ``u_flush.gen_group[5].gen_member[0].tail[0]``, clocked at 314.6 ps) and
+  -1.7 ps with the SPEF first, sign-off's figure; with both corners loaded
+  and the SPEF first it gave +0.8 ps. Setup passes at TT and FF and in
+  ``shift``.
+- The ECO stage reads the SPEF ahead of the SDC since 7ffb291. Run again
+  that way on ``part-route-12``'s database into a scratch stage, its first
+  round read -13.4 ps at SS in place of +0.8 ps and swapped 55 cells to
+  SLVT in place of 19, to +0.8 ps; it was not taken further.
 
 Every other group passes: routing (no marker), LVS, DRC (50 windows),
 clocks, IR drop, power, bench, coverage, mutants (29 of 30, 20 of 20, the

@@ -151,9 +151,9 @@ runs again when the content of its inputs changes.
 | `make memories` | the memory list, built from the kit's fakeram views with `fakeram_256x128` removed |
 | `make place-part` | `hpe_part` through synthesis, floorplan, power grid, scan and placement |
 | `make cts-part`, `groute-part`, `route-part` | the partition's clock tree, global route and detailed route. The global route stage repairs slew, setup and hold, routes the new cells' nets, then repairs slew again on every net's routed wires and puts a delay cell of its own at each hold endpoint left under the 12 ps margin at FF (since 429f6df; run in `part-final-13`) |
-| `make eco-part`, `final-part` | extraction and two ECO rounds, each on the extraction of its input, final database, SPEF, GDS and picture. Each round takes out the supply via shapes at router markers. The default, `PART_ECO=vt`, then repairs slew, setup and hold by swaps between LVT and SLVT twins, which keep every wire; `PART_ECO=1`, the repair with new cells, resizing and rerouting of the changed nets that built `part-final-9`, still runs at 399e4a8 but is not used for the current layout; `PART_ECO=0` does only the supply shapes |
+| `make eco-part`, `final-part` | extraction and two ECO rounds, each on the extraction of its input (read ahead of the SDC since 7ffb291), final database, SPEF, GDS and picture. Each round takes out the supply via shapes at router markers. The default, `PART_ECO=vt`, then repairs slew, setup and hold by swaps between LVT and SLVT twins, which keep every wire; `PART_ECO=1`, the repair with new cells, resizing and rerouting of the changed nets that built `part-final-9`, still runs at 399e4a8 but is not used for the current layout; `PART_ECO=0` does only the supply shapes |
 | `make views-part` | the final partition's LEF abstract, Liberty (slow, typical, fast, one corner per run) and netlist, which the top's ECO, sign-off, flat timing and the hand-off read; the top's stages read the same views of the routed partition on its own extraction (`build/hpe_part/views_routed`, built when a top stage needs them), so that the top can be built while the partition's ECO runs |
-| `make place-top`, `cts-top`, `route-top`, `final-top` | `hpe_top` through placement, the column clock trunk (leaf buffers moved among their registers since 429f6df) and hold, column balance on the global route, global route with repair (weak drivers of nets over 60 um buffered first), hold repair at global route on the fast corner followed by a design repair on every net's global route and a delay cell at each hold endpoint left under 10 ps, detailed route, extraction, the ECO on the routed top in two rounds (the default, `TOP_ECO=hold`: the Vt swaps of `TOP_ECO=vt`, then a delay cell at each hold endpoint under 20 ps, at SS in the first round and at FF in the second, and a route of their nets, not yet run on a routed top; `TOP_ECO=vt`: swaps between LVT and SLVT twins for slew and setup at SS, no rerouting, which built `top-final-11` and still runs; `TOP_ECO=0` keeps the route as it is; `TOP_ECO=1`: port registers on the routed clock, slew and setup at SS, then hold at FF, with rerouting, which ran at 0de4441 on an earlier top and was not used, since its detailed route did not converge (`top-eco-2`, `top-eco-3`), and has not been run on the current scripts), final database and GDS |
+| `make place-top`, `cts-top`, `route-top`, `final-top` | `hpe_top` through placement, the column clock trunk (leaf buffers moved among their registers since 429f6df) and hold, column balance on the global route, global route with repair (weak drivers of nets over 60 um buffered first), hold repair at global route on the fast corner followed by a design repair on every net's global route and a delay cell at each hold endpoint left under 10 ps, detailed route, extraction, the ECO on the routed top in two rounds, each a session of one corner that reads the extraction ahead of the SDC (since 7ffb291) (the default, `TOP_ECO=hold`: the Vt swaps of `TOP_ECO=vt`, then a delay cell at each hold endpoint under 20 ps, at SS in the first round and at FF in the second, and a route of their nets, not yet run on a routed top; `TOP_ECO=vt`: swaps between LVT and SLVT twins for slew and setup at SS, no rerouting, which built `top-final-11` and still runs; `TOP_ECO=0` keeps the route as it is; `TOP_ECO=1`: port registers on the routed clock, slew and setup at SS, then hold at FF, with rerouting, which ran at 0de4441 on an earlier top and was not used, since its detailed route did not converge (`top-eco-2`, `top-eco-3`), and has not been run on the current scripts), final database and GDS |
 | `build/hpe_top/reports/STAGE_CORNER_skew.rpt` | the clock skew of every register pair across a partition pin at one corner (`flow/hpe_top/skew.tcl`, placement estimates) |
 | `make check-floorplan-part` | the partition against the floorplan and scan targets (utilization window 52 to 60%, aspect at most 1.5) |
 | `make check-floorplan-top` | the top's floorplan and power grid (`build/hpe_top/pdn.odb`, on the partition's current views) against the specification: partition positions and orientations, 7.236 um channels, the 2 um keep-out, the edge and layer of every port group, the layers the partition blocks and those the top routes on |
@@ -255,9 +255,15 @@ also gave the same port trace with and without it.
   ps at FF) at every corner in both modes, and misses setup at SS by 1.7
   ps on 3 endpoints: `ln_ready` into line FIFO entry 1's clock gate
   enable, timed from a reference register clocked 181 ps after the gate,
-  with every data cell already SLVT. The ECO read +15.0 ps there with both
-  corners loaded, where the reference register is chosen over both
-  corners at once, and sign-off chooses it at each corner alone. The rows
+  with every data cell already SLVT. The ECO read +15.0 ps there, since it
+  read the SDC before the extraction and the SDC picks the register that
+  times the port budgets (`at_mean_arrival`) on the wires loaded when it
+  is read; read after the extraction with the slow corner alone, the
+  same database gives sign-off's -1.7 ps. The ECO stages of both levels
+  read the extraction first since 7ffb291; the stages before the
+  detailed route still read the SDC before their parasitics, so their
+  repairs time the port budgets from a register picked on other wires
+  than sign-off's, and no stage has been changed for it. The rows
   of `signoff/pending` stay with `part-final-12` until a top is laid out
   on the new partition.
 - Partition repeatability: `part-final-12` was built from empty folders
