@@ -192,6 +192,7 @@ part-eco-11    109b372 hpe_part  ECO, Vt swaps +15.0   0        +3.2   --       
 part-final-13  109b372 hpe_part  sign-off      -1.7    -2.6     +3.2   --         0     56.2% of core   part-final-13.rst
 top-groute-24  8155e20 hpe_top   global route  -79.8   -1,154   --     16         --    85% of die      top-ghold-14.rst
 top-ghold-14   8155e20 hpe_top   global route  --      --       +9.6   15         --    85% of die      top-ghold-14.rst
+top-route-15   8155e20 hpe_top   route, trial  --      --       --     --         295   85% of die      top-ghold-14.rst
 ============== ======= ========= ============= ======= ======== ====== ========== ===== =============== ==========================
 
 The partition's core is 122.4 x 181.2 um. The top's die is 511.2 x 429.3 um
@@ -381,8 +382,8 @@ route stage's second design repair and hold endpoint mend) at 12 threads;
 the route row gives the ECO stage's first line on the routed block's
 extraction, with both corners loaded. ``part-final-13`` is not the
 partition of record: no top has been laid out on it.
-``top-groute-24`` and ``top-ghold-14`` are a trial of the top's stage
+``top-groute-24``, ``top-ghold-14`` and ``top-route-15`` are a trial of the top's stage
 scripts of 429f6df in a build folder of their own, at 4 threads, on
 partition views written from ``part-groute-22``'s global route database on
 placement parasitics; the hold column of ``top-ghold-14`` is the stage's
-own estimate at FF.
+own estimate at FF, and ``top-route-15`` was stopped after 11 rounds.

@@ -1,7 +1,7 @@
 Top trial of the hold stage's second pass, on the partition's global route
 ==========================================================================
 
-Runs ``top-groute-24`` and ``top-ghold-14``: ``make route-top`` at commit
+Runs ``top-groute-24``, ``top-ghold-14`` and ``top-route-15``: ``make route-top`` at commit
 429f6df in a build folder of their own (``TOP_BUILD=build/hpe_top_trial``),
 on the RTL of 8155e20, with partition views written from the global route
 database of ``part-groute-22`` on placement parasitics
@@ -37,5 +37,16 @@ stage 1,766 s.
 
 The 7 pins still over the limit at FF after the design repair were not
 read out, and neither their nets nor the reason the repair left them are
-known. The trial's detailed route and ECO rounds (``TOP_ECO=hold``) are
-recorded in the run table where they ran.
+known.
+
+Detailed route
+--------------
+
+``top-route-15``: the route stage of the same make, restarted at 12
+threads once the partition's sign-off had ended (its first start, at 4
+threads, was stopped). Its rounds left 45,209, 9,830, 8,785, 2,511, 1,290,
+825, 645, 528, 472, 444 and 295 markers in 1 h 37 min, against 43,769,
+8,362, 7,460, 1,309, 555, 210, 140, 120, 90, 77, 77 and 0 in
+``top-route-14``; it was stopped after that round, so
+neither its last rounds nor the ECO rounds of ``TOP_ECO=hold`` (with the
+extraction read ahead of the SDC, 7ffb291) have run on it.

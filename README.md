@@ -263,7 +263,7 @@ also gave the same port trace with and without it.
   read the extraction first since 7ffb291; the stages before the
   detailed route still read the SDC before their parasitics, so their
   repairs time the port budgets from a register picked on other wires
-  than sign-off's, and no stage has been changed for it. The rows
+  than sign-off's, and none of them has been changed for it. The rows
   of `signoff/pending` stay with `part-final-12` until a top is laid out
   on the new partition.
 - Partition repeatability: `part-final-12` was built from empty folders
@@ -289,8 +289,10 @@ also gave the same port trace with and without it.
   repository.
 - `make signoff` has not run in one piece; its parts take more than one
   working session. On a machine of 15 cores at 2.0 GHz, `part-final-13`
-  took 3 h 15 min from empty folders to its final database (1 h 59 min of
-  it in the detailed route) and its sign-off 35 minutes at `-j 10`. From empty build folders on 12 threads the partition
+  took about 3 h 15 min from empty folders to its final database (1 h 59
+  min of it in the detailed route) and its sign-off 35 minutes at `-j 10`.
+  On the machine of `part-final-12` and `top-final-11`, from empty build
+  folders on 12 threads, the partition
   took 1 h 34 min to its final database (51 min of it in the detailed
   route) and its sign-off 35 minutes at `-j 4`, and the top took 2 h 13 min to its final database (39 min of it in the detailed route) and its sign-off 47 minutes at `-j 13`
   (the second build of `top-final-11`).
